@@ -1,0 +1,381 @@
+Gutteron-SRAD interface
+=======================
+
+This page gives what you see at the ports and registers of ``srad_top`` and
+of the partition ``srad_iter``. Formats of voxels, beats and the arithmetic
+are in the specification (``specification.rst``).
+
+Top ports
+---------
+
+All ``clk`` ports are sampled on the rising edge. ``LANES`` is 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - synchronous reset, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - input beat accepted when both are 1
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``clk``
+     - four voxels
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a plane
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a volume
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - output beat taken when both are 1
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk``
+     - four voxels
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a plane
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - ``clk``
+     - first beat of a volume
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register-ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - synchronous reset of the ring node, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring word valid
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ``ring_clk``
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring word valid, to the next node
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ``ring_clk``
+     - ring word
+   * - ``pm_pwr_req``
+     - in
+     - 1
+     - async
+     - 1 asks for ``VDD_SRAD`` on, 0 for off
+   * - ``pm_rail_good``
+     - in
+     - 1
+     - async
+     - ``VDD_SRAD`` is within its limits
+   * - ``pm_rail_en``
+     - out
+     - 1
+     - ``clk``
+     - switch ``VDD_SRAD`` on
+   * - ``pm_pwr_ack``
+     - out
+     - 1
+     - ``clk``
+     - partitions are powered and released (1) or isolated and off (0)
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in every test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - 1 while shifting
+   * - ``scan_in``
+     - in
+     - 37
+     - ``clk``, ``ring_clk``
+     - chains 0 to 3 on ``clk`` in the top, chain 4 on ``ring_clk``,
+       chains ``5 + 8*p + j`` are chain ``j`` of ``u_iter<p>``
+   * - ``scan_out``
+     - out
+     - 37
+     - ``clk``, ``ring_clk``
+     - as ``scan_in``
+
+Partition ports
+---------------
+
+The partition is clocked by the top's gated clock of that partition. Its
+link ports carry ``LANES`` voxels a beat. A row of 32 voxels takes
+``ceil(32/LANES)`` beats, beat ``k`` of a row holding voxels
+``x = k*LANES + l`` in lane ``l`` (bits ``[12*l+11:12*l]``); a lane beyond
+``x = 31`` carries 0. The header is valid on the first beat of a volume
+(``in_first`` = 1) and is ignored on other beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - partition clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - beat valid
+   * - ``in_ready``
+     - out
+     - 1
+     - beat accepted when both are 1
+   * - ``in_voxels``
+     - in
+     - ``12*LANES``
+     - voxels of the beat
+   * - ``in_first``
+     - in
+     - 1
+     - first beat of a volume
+   * - ``in_last``
+     - in
+     - 1
+     - last beat of a plane
+   * - ``in_planes``
+     - in
+     - 9
+     - header: ``N - 1``
+   * - ``in_step``
+     - in
+     - 8
+     - header: time step ``lambda``
+   * - ``in_k1``
+     - in
+     - 72
+     - header: ``K1`` of this and the next three iterations, 18 bits each,
+       this iteration's in bits ``[17:0]``
+   * - ``in_k2``
+     - in
+     - 72
+     - header: ``K2``, as ``in_k1``
+   * - ``out_valid``, ``out_ready``, ``out_voxels``, ``out_first``,
+       ``out_last``, ``out_planes``, ``out_step``
+     - out, in, out...
+     -
+     - as the input side, for the next partition
+   * - ``out_k1``, ``out_k2``
+     - out
+     - 72
+     - the input header shifted down one entry, 0 in the top entry
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 while shifting
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs
+
+A beat may be presented at any time; ``in_ready`` may fall while ``in_valid``
+is 0 or 1. ``out_valid`` never falls and ``out_voxels`` and the flags never
+change while ``out_valid`` is 1 and ``out_ready`` is 0. The receiver's skid
+buffer holds two beats, so the sender may see ``out_ready`` two cycles late:
+the link's flow control tolerates one register on ``ready`` and one on data
+between the partitions, and no more.
+
+Register ring
+-------------
+
+The ring is a chain of nodes, each passing words from ``ring_in_*`` to
+``ring_out_*`` with one ``ring_clk`` cycle of delay. A request is two
+consecutive valid words, a header and a data word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header bits
+     - field
+     - meaning
+   * - ``[15:14]``
+     - ``CMD``
+     - 01 read, 10 write, 00 and 11 are passed on untouched
+   * - ``[13]``
+     - ``DONE``
+     - set by the node that served the request
+   * - ``[12:8]``
+     - ``HOPS``
+     - nodes still to pass
+   * - ``[7:0]``
+     - ``ADDR``
+     - register address
+
+A node that receives a header with ``DONE`` = 0 and ``HOPS`` = 0 serves it: a
+write stores the data word, a read replaces the data word with the register's
+value; either way it sets ``DONE``. A header with ``HOPS`` > 0 and
+``DONE`` = 0 leaves with ``HOPS`` one less. A header with ``DONE`` = 1 and
+every word that is not part of a request pass unchanged. A write to a
+read-only or unused address, and a read of an unused one (which returns 0),
+still set ``DONE``.
+
+Registers
+~~~~~~~~~
+
+Every register is 16 bits. Writable fields reset to the values below on
+``ring_rst_n``; the committed copy in the ``clk`` domain resets to the same
+values on ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - access
+     - function
+   * - 0x00
+     - ``ID``
+     - ``[15:0]``
+     - 0x5AD4
+     - r
+     - identification
+   * - 0x01
+     - ``CTRL``
+     - ``[0]`` ``COMMIT``, ``[1]`` ``FIXED_SCALE``
+     - 0
+     - w1, rw
+     - writing 1 to ``COMMIT`` commits the shadow set (reads 0);
+       ``FIXED_SCALE`` = 1 uses ``SCALE_INIT`` for every volume
+   * - 0x02
+     - ``PLANES``
+     - ``[8:0]``
+     - 15
+     - rw
+     - planes a volume, minus 1
+   * - 0x03
+     - ``STEP``
+     - ``[7:0]``
+     - 32
+     - rw
+     - time step ``lambda`` (``lambda``/256)
+   * - 0x04
+     - ``SCALE_INIT``
+     - ``[15:0]``
+     - 0x2000
+     - rw
+     - base scale ``s`` (U1.15) of the first volume after ``rst_n``
+   * - 0x05
+     - ``SCHED01``
+     - ``[7:0]`` ``SCHED_0``, ``[15:8]`` ``SCHED_1``
+     - 0x8080
+     - rw
+     - scale factors of iterations 0 and 1 (U1.7)
+   * - 0x06
+     - ``SCHED23``
+     - ``[7:0]`` ``SCHED_2``, ``[15:8]`` ``SCHED_3``
+     - 0x8080
+     - rw
+     - scale factors of iterations 2 and 3
+   * - 0x07
+     - ``BOX_X``
+     - ``[4:0]`` first, ``[12:8]`` last
+     - 0x1F00
+     - rw
+     - region box in ``x``, inclusive
+   * - 0x08
+     - ``BOX_Y``
+     - ``[4:0]`` first, ``[12:8]`` last
+     - 0x1F00
+     - rw
+     - region box in ``y``, inclusive
+   * - 0x09
+     - ``BOX_Z0``
+     - ``[8:0]``
+     - 0
+     - rw
+     - first plane of the region box
+   * - 0x0A
+     - ``BOX_Z1``
+     - ``[8:0]``
+     - 511
+     - rw
+     - last plane of the region box (planes beyond ``N - 1`` are not in it)
+   * - 0x10
+     - ``STATUS``
+     - ``[0]`` ``COMMIT_BUSY``, ``[1]`` ``FRAME_ERR``, ``[2]`` ``ABANDONED``,
+       ``[3]`` ``POWERED``
+     - 0
+     - r, w1c
+     - a commit is in flight; a framing error was seen; a volume was
+       abandoned at power-down; ``pm_pwr_ack`` (synchronised). Writing 1
+       to bit 1 or 2 clears it.
+   * - 0x11
+     - ``SCALE_MEAS``
+     - ``[15:0]``
+     - 0
+     - r
+     - last measured scale ``sm``
+   * - 0x12
+     - ``VOLUMES``
+     - ``[15:0]``
+     - 0
+     - r
+     - volumes fully output since ``rst_n``, modulo 65536

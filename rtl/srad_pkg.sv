@@ -1,0 +1,20 @@
+// Shared constants
+
+package srad_pkg;
+
+  // Voxel lanes per partition, the sizing parameter
+  localparam int LANES = 2;
+
+  localparam int VOXEL_BITS = 12;
+  localparam int COND_BITS  = 8;
+  localparam int K_BITS     = 18;
+  localparam int PLANE_BITS = 9;
+  localparam int STEP_BITS  = 8;
+  localparam int ITERATIONS = 4;
+
+  // Pipeline depths of the datapath units
+  localparam int CV_LATENCY     = 0;
+  localparam int DIV_LATENCY    = 0;
+  localparam int UPDATE_LATENCY = 0;
+
+endpackage
