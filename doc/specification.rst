@@ -162,9 +162,10 @@ of their squares:
      - ``min(65535, floor(32768 * (n*S2 - S1*S1) / (S1*S1)))`` (U1.15);
        when ``S1 = 0`` or ``n = 0`` the previous scale is kept
    * - base scale ``s`` of a volume
-     - ``SCALE_INIT`` for the first volume after ``rst_n`` and whenever
-       ``CTRL.FIXED_SCALE`` is 1; otherwise ``sm`` of the last volume that
-       was accepted whole before this volume's first beat
+     - ``SCALE_INIT`` of the volume's own snapshot when ``CTRL.FIXED_SCALE``
+       is 1, and until a volume accepted whole since ``rst_n`` has been
+       measured; otherwise ``sm`` of the last volume that was accepted whole
+       before this volume's first beat
    * - iteration ``i`` scale ``s_i``
      - ``min(65535, (s * SCHED_i) >> 7)``, ``SCHED_i`` being U1.7
    * - ``K2_i``
@@ -172,7 +173,11 @@ of their squares:
    * - ``K1_i``
      - ``s_i + K2_i``
 
-A volume that is abandoned or cut short leaves the measured scale unchanged.
+A volume is accepted whole when its last input beat is accepted, and every
+such volume is measured, whatever ``CTRL.FIXED_SCALE``. Its measured scale
+stands even if a power-down later discards its output. A volume that is
+abandoned before its last input beat, or cut short, leaves the measured scale
+unchanged. A box whose first bound lies beyond its last is empty.
 The statistics, the scale and the configuration are kept while ``VDD_SRAD`` is
 off, so the first volume after power-up uses the scale measured before
 power-down. ``rst_n`` clears the measured scale.
@@ -318,3 +323,231 @@ Resets
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0 during ``rst_n`` and while the
 partitions are not ON, and ``ring_out_valid`` is 0 during ``ring_rst_n``.
+Reference model and test vectors
+--------------------------------
+
+The reference model (``model/srad_model.py``) computes, bit for bit, the
+output stream that the engine must produce for a sequence of input volumes.
+It is functional and not cycle-accurate. It is written in Python 3 with the
+standard library alone and uses only integers, so that every width, shift,
+clamp and rounding of the sections above is reproduced exactly. You can
+import it from a testbench script or a unit test of a partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - result
+   * - ``conductance(center, nbrs, k1, k2)``
+     - ``c`` of one voxel, 0 to 255, with ``nbrs`` in the order W, E, N, S,
+       D, U
+   * - ``update(center, nbrs, c_center, c_east, c_south, c_up, step)``
+     - ``I'`` of one voxel, 0 to 4095
+   * - ``conductance_volume(volume, k1, k2)``
+     - the conductance of every voxel, as pass 1 writes it
+   * - ``iteration(volume, k1, k2, step)``
+     - the volume after one iteration, with face replication
+   * - ``schedule(s, sched4)``
+     - the four ``(K1, K2)`` pairs of a base scale
+   * - ``measure(volume, box)``
+     - the measured scale ``sm`` of a volume, or ``None`` when the previous
+       scale is kept
+   * - ``process(records)``, ``run(records)``
+     - the output volumes of a sequence, with the base scale carried from
+       volume to volume (``process`` also gives the base scale and
+       ``SCALE_MEAS`` of each volume)
+
+A volume is a list of planes indexed ``volume[z][y][x]``. A record holds the
+data and the configuration snapshot of one volume, with its kind and a flag
+for an ``rst_n`` pulse before it. The model treats the sequence as follows:
+
+* The base scale is ``SCALE_INIT`` of the volume's own snapshot when
+  ``FIXED_SCALE`` is 1, and otherwise ``sm`` of the last volume accepted whole
+  since ``rst_n``. Until such a volume has been measured, ``SCALE_INIT`` is
+  used.
+* Every volume accepted whole is measured, also when ``FIXED_SCALE`` is 1.
+  A measurement that gives no result (``n = 0`` or ``S1 = 0``) keeps the
+  previous scale.
+* A cut-short volume is padded with zero beats to its plane count and
+  processed in full. Neither it nor an abandoned volume changes the measured
+  scale.
+
+Output plane ``z`` depends on input planes up to ``z + 8``, because pass 2
+uses ``c`` of the next plane, row and voxel and so reaches two planes further
+in each iteration. For an abandoned volume the engine can therefore deliver
+only a prefix of the output.
+
+Checking the model
+~~~~~~~~~~~~~~~~~~
+
+Run the checks from the top of the repository:
+
+.. code-block:: sh
+
+   python3 model/srad_model.py --self-test
+   python3 model/check_model.py
+
+The self-test compares about 35 hand-computed results: a flat volume, a single
+bright voxel in three planes and in one plane, ``den = 0``, saturation at 255,
+clamping of ``I'`` at 0 and 4095, rounding of halves, face replication at the
+corners, the schedule at its limit, the measured scale and the scale carried
+through a sequence. ``check_model.py`` compares the conductance with the
+closed form ``256 (s + s**2) / (q**2 + s**2)`` on random neighbourhoods, within
+the quantisation of ``Dt`` and ``Nt`` plus one, and checks every width of the
+tables against extreme inputs. It also checks that flat volumes and
+``STEP = 0`` leave a volume unchanged, that ``V`` sums to zero over a volume,
+that an iteration commutes with swapping axes, that a cut-short volume equals
+its padded volume, and that every case file below agrees with the model.
+Both scripts end with a line ``N passed, N failed`` and exit with 1 on a
+failure.
+
+Test vectors
+~~~~~~~~~~~~
+
+The testbench reads its vectors from ``tests/cases``, which is written by
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py
+
+with fixed seeds, so that the files are the same on every run. Every file
+begins with a comment line saying that it is generated and must not be
+edited. The files contain hex words and ``//`` comments only, for
+``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``NAME.vol.hex``
+     - 17 words for each volume, in the order of the table below, then the
+       word ``ffffffff`` in place of a next record
+   * - ``NAME.in.hex``
+     - the input beats that the testbench sends, every volume in order, one
+       64-bit ``tdata`` word of 16 hex digits a line
+   * - ``NAME.out.hex``
+     - the expected output beats of every volume in order, 16 hex digits a
+       line, with bits ``[16*i+15:16*i+12]`` at 0. An abandoned volume is
+       given in full, as if it had completed.
+   * - ``NAME.count.hex``
+     - the number of volumes, of input beats and of output beats
+   * - ``NAME.scale.hex``
+     - two words for each volume: the base scale and ``SCALE_MEAS`` after the
+       volume's last input beat
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - field
+     - meaning
+   * - 0
+     - ``planes_m1``
+     - ``PLANES`` (``N - 1``)
+   * - 1
+     - ``step``
+     - ``STEP``
+   * - 2
+     - ``scale_init``
+     - ``SCALE_INIT``
+   * - 3
+     - ``fixed_scale``
+     - ``CTRL.FIXED_SCALE``
+   * - 4 to 7
+     - ``sched0`` to ``sched3``
+     - ``SCHED_0`` to ``SCHED_3``
+   * - 8 to 13
+     - ``box_x0``, ``box_x1``, ``box_y0``, ``box_y1``, ``box_z0``, ``box_z1``
+     - region box, bounds inclusive
+   * - 14
+     - ``beats_sent``
+     - input beats sent for the volume, ``256*N`` unless the volume is cut
+       short or abandoned
+   * - 15
+     - ``kind``
+     - 0, 1 or 2, as below
+   * - 16
+     - ``reset_before``
+     - 1 when ``rst_n`` is pulsed before the volume, which then takes its
+       base scale from its own ``scale_init``
+
+The fields from ``planes_m1`` to ``box_z1`` are the configuration that must be
+committed before the volume's ``tuser`` beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - input
+     - output
+     - measured scale
+   * - 0, normal
+     - ``256*N`` beats
+     - checked in full
+     - updated
+   * - 1, abandoned
+     - ``beats_sent`` beats are offered, then ``pm_pwr_req`` is lowered.
+       Beats that are not accepted are dropped.
+     - may stop after any prefix
+     - unchanged
+   * - 2, cut short
+     - ``beats_sent`` beats, then the next volume's ``tuser`` beat
+     - checked in full, with zero beats in place of the missing input
+     - unchanged
+
+The input data are a synthetic speckled phantom. Each voxel is a region mean
+times fully developed speckle over 1 to 6 looks, drawn from a seeded integer
+generator and clipped to 4095. Each volume has a background, a bright lesion
+that often clips at 4095, a dark region at a quarter of the background, an
+anechoic cyst at exactly 0 and a one-voxel reflector line at 4095. The region
+box lies in the quadrant ``x < 16``, ``y < 16``, which holds background only.
+The number of looks sets the measured scale, so the volumes of a case differ
+in scale. In the cases ``workload``, ``volumes``, ``commit`` and ``limits``
+the bits ``[16*i+15:16*i+12]`` of every input slot carry random values, which
+the engine must ignore.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - planes
+     - what it exercises
+   * - ``workload``
+     - 6, 12, 3, 9, 4
+     - back-to-back volumes with measured scales chained, ``STEP`` 30 to 34,
+       one schedule of 0x80, 0x70, 0x60, 0x50. The sustained figures are
+       taken on this case.
+   * - ``stall``
+     - 8, 8
+     - the output held off for about 1,200 cycles in mid-plane
+   * - ``volumes``
+     - 1, 2, 16, 1, 2
+     - up to four volumes inside the engine, each with its own plane count,
+       time step and scale
+   * - ``powerdown``
+     - 4, 16, 16
+     - power-down after 12 planes and 100 beats of the second volume. The
+       third volume must take its base scale from the first.
+   * - ``commit``
+     - 5, 9, 3
+     - ``PLANES``, ``STEP``, the schedule and ``FIXED_SCALE`` changed by a
+       commit right after each ``tuser`` beat. ``STEP`` = 255 in the second
+       volume clamps ``I'`` at 0 and 4095.
+   * - ``frame``
+     - 2, 16, 4
+     - the second volume cut short after 10 planes
+   * - ``reset``
+     - 4, 4, 4
+     - ``rst_n`` pulsed before the second volume, which has its own
+       ``SCALE_INIT``
+   * - ``single``
+     - 16
+     - one volume with the registers at their reset values, then idle. The
+       power-cycle simulation uses it as its first volume.
+   * - ``limits``
+     - 3, 2, 1, 4, 6, 2
+     - ``SCALE_INIT`` = 0xFFFF with ``SCHED`` = 0xFF, ``STEP`` = 0 and 255,
+       salt-and-pepper and uniform noise (``Nt`` at its limit, ``den`` = 0),
+       a box with ``S1 = 0`` and a box beyond the last plane (scale kept),
+       schedule factors of 0, and a volume cut short in mid-row

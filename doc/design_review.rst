@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. Each row is a fault that
+was shown with a concrete case, its fix, and the test or run that covers it.
+The second table holds the cases of a later review of the same plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - The plane ring freed a macro one plane early. With ``m_axis_tready``
+       low for about 1,200 cycles, the last partition's link wrote plane
+       z+3 over plane z-2 while pass 2 on z-1 still read it, and about 960
+       output voxels came out wrong. At ``LANES`` = 3 the same rule needed
+       1.5 accesses a cycle on one single-port macro.
+     - A plane's macro is freed only when pass 2 finishes the plane above
+       it. The wait for the next plane's first line is budgeted against the
+       64 stall cycles.
+     - bench run ``stall``; RTL assertions on single access and on
+       overwriting a plane in use
+   * - DR-2
+     - high
+     - Per-volume parameters were latched at the link input, so the tail of
+       volume A ran with volume B's scale and time step, and with
+       different plane counts two volumes merged.
+     - First- and last-of-volume flags and a header on the link, shifted by
+       each partition; parameter sets tagged per intensity slot; separate
+       sets for pass 1 and pass 2.
+     - bench runs ``volumes`` and ``workload``
+   * - DR-3
+     - high
+     - Pass 1 on plane N-2 waited for a plane N that never comes, so a lone
+       volume never completed.
+     - Face-based start rules at planes N-2 and N-1; pass 2 runs plane N-1
+       alone when no next volume follows.
+     - bench runs ``volumes`` and ``single``
+   * - DR-4
+     - high
+     - Power-down by draining deadlocked when the DMA stopped or the output
+       stalled, and a rail removed by the SoC then met open clamps.
+     - The volume in flight is abandoned: ``s_axis_tready`` falls and the
+       clamps close at once, clocks stop, the rail drops. A presented output
+       beat is held until taken, and ``STATUS.ABANDONED`` is set.
+     - bench run ``powerdown``; four-state power-cycle simulation
+   * - DR-5
+     - medium
+     - In shift mode scan data drove ``pm_rail_en``, so the first 0 shifted
+       through the sequencer dropped ``VDD_SRAD``.
+     - ``test_mode`` forces ``pm_rail_en`` to 1 and holds ``pm_pwr_ack``
+       through kept gates; test starts only after power-up.
+     - scan shift simulation (not yet written)
+   * - DR-6
+     - medium
+     - A commit between a volume's ``tuser`` beat and its leaving staging
+       changed the plane count for the partitions but not for framing, so
+       two volumes merged.
+     - One configuration snapshot per volume at its ``tuser`` beat, kept
+       with the staged plane, used by framing, region box, schedule and
+       header.
+     - bench run ``commit``
+   * - DR-7
+     - medium
+     - At ``LANES`` = 3 pass 2 read rows y and y+1 of one conductance macro
+       every word step, 1.5 reads a cycle, which capped a plane at 512
+       cycles.
+     - A 32 x 8-bit conductance line buffer, so each conductance macro is
+       read once per word step.
+     - partition simulation at ``LANES`` = 1 and 3 outside sign-off
+   * - DR-8
+     - high
+     - Sign-off added the specification's SRAM power to the fakeram
+       Liberty's own power, so the IR drop was judged at 31 mW of SRAM per
+       partition instead of 11.2 mW.
+     - Power analysis reads the SRAMs through run-time Liberty copies
+       without power groups, so the specification's estimates are their
+       whole power.
+     - sign-off power run at each level (not yet run)
+   * - DR-9
+     - high
+     - With the bump array centred on the outline no bump lay over the
+       output strip or the south-leg channels, so ``VDD_AO`` had to cross
+       130 to 200 um of M8 and M9 from the hub.
+     - The bump generator sets the array's phase from the floorplan so that
+       a bump column lies over the output strip and the channels.
+     - sign-off IR drop at the top (not yet run)
+   * - DR-10
+     - medium
+     - With one source point per bump the top's ``VDD_SRAD`` drop scaled to
+       2.8%, over its 1.8% share.
+     - Several source points per bump on the M9 straps under its pad; the
+       budget split 0.4% in the partition and 2.0% in the top.
+     - sign-off IR drop at both levels (not yet run)
+   * - DR-11
+     - medium
+     - Cell ceilings at twice the estimates let the size check pass up to
+       66,000 cells a partition and 36,000 in the top.
+     - None to the limits: synthesis settings alone move the count by about
+       half. The count against the estimates is recorded at every
+       synthesis, and ``LANES`` sets the size.
+     - cell count table in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R2-1
+     - high
+     - After ``rst_n`` alone, with the partitions powered, the sequencer
+       returned to OFF and asked for the rail again while ``pm_rail_good``
+       was still high from before, so the partitions were released on a
+       collapsing rail.
+     - OFF is left only once the refilled ``pm_rail_good`` synchroniser
+       shows the rail low.
+     - bench run ``reset_clk``
+   * - R2-2
+     - high
+     - Volume A's last plane waited to step with the next volume's first
+       plane, which needed planes that the DMA held back until A's output
+       was complete: a deadlock.
+     - The wait at a volume boundary is bounded by a fixed count, after
+       which pass 2 runs plane N-1 alone.
+     - partition simulation; bench run ``volumes``
+   * - R2-3
+     - high
+     - A volume cut short by a new ``tuser`` beat left the partitions
+       expecting planes that never came.
+     - The input port pads the open volume with zero beats to its plane
+       count and sets ``STATUS.FRAME_ERR`` before it accepts the new
+       ``tuser`` beat.
+     - bench run ``frame``
+   * - R2-4
+     - medium
+     - Skipping the first-line wait at planes N-2 and N-1 piled the skipped
+       waits onto the next volume's plane: 66 stall cycles at ``LANES`` = 2.
+     - Planes N-2 and N-1 also wait the normal first-line time, counted in
+       cycles so that the end of the stream cannot block them.
+     - bench run ``workload`` stall figure
