@@ -13,8 +13,8 @@ package srad_pkg;
   localparam int ITERATIONS = 4;
 
   // Pipeline depths of the datapath units
-  localparam int CV_LATENCY     = 0;
-  localparam int DIV_LATENCY    = 0;
-  localparam int UPDATE_LATENCY = 0;
+  localparam int CV_LATENCY     = 3;
+  localparam int DIV_LATENCY    = 5;
+  localparam int UPDATE_LATENCY = 3;
 
 endpackage
