@@ -1,0 +1,47 @@
+# srad_iter functional mode
+
+# Clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Mode
+# Hold the scan enable low, because scan shifts only in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Partition link
+# Of the 970 ps left by the uncertainty, each partition gets 370 ps between its
+# port register and its port, and the channel 230 ps for the clamp, the wire
+# across at most 12 um and the skew between the two partitions' trees. Each
+# side then sees the other partition and the channel as 600 ps.
+set link_inputs [get_ports -filter "direction == input" {in_* out_ready}]
+set link_outputs [get_ports -filter "direction == output" {out_* in_ready}]
+set_input_delay {*}$outside -min 50 $link_inputs
+set_input_delay {*}$outside -max 600 $link_inputs
+set_output_delay {*}$outside -min 0 $link_outputs
+set_output_delay {*}$outside -max 600 $link_outputs
+
+# Reset
+# The sequencer's reset crosses the top to the farthest partition, so it gets
+# half the cycle and the reset tree inside the rest.
+set_input_delay {*}$outside -min 50 [get_ports rst_n]
+set_input_delay {*}$outside -max 500 [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$outside -min 50 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]

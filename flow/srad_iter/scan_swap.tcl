@@ -1,0 +1,70 @@
+# srad_iter scan flip-flops
+
+source flow/common/platform.tcl
+source flow/srad_iter/settings.tcl
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+
+read_db $build_dir/2_floorplan.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Find or make the scan enable net
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+# Swap each flip-flop for the scan flip-flop of the same size and flavour.
+# Both have only an inverted output, so the function and the names stay, and
+# the chains invert at every stage.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} $master_name -> size vt]} {
+    continue
+  }
+  set twin [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  if {$twin eq "NULL"} {
+    error "scan: no scan twin for $master_name"
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+# Open the clock gates while shifting
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm SE]
+    $pin disconnect
+    $pin connect $scan_enable
+    incr gates
+  }
+}
+puts "scan: $swapped flip-flops swapped, $gates clock gates opened by scan_en"
+
+# Catch any flip-flop left without a twin
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} {
+    error "scan: [$inst getName] ([[$inst getMaster] getName]) is no scan flip-flop"
+  }
+}
+
+write_db $build_dir/3_scan.odb
+write_def $build_dir/3_scan.def

@@ -1,0 +1,183 @@
+# srad_top bump array
+
+source flow/common/platform.tcl
+source flow/srad_top/settings.tcl
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
+read_db $build_dir/2_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# Read the outline and the partitions
+set die [$block getDieArea]
+set S [um [$die xMax]]
+set half [expr {$S / 2}]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    dict set boxes [$inst getName] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+foreach name $partitions {
+  if {![dict exists $boxes $name]} {
+    error "no partition $name in the floorplan"
+  }
+}
+lassign [dict get $boxes u_iter0] x0l y0l x0h y0h
+lassign [dict get $boxes u_iter1] x1l y1l x1h y1h
+lassign [dict get $boxes u_iter2] x2l y2l x2h y2h
+lassign [dict get $boxes u_iter3] x3l y3l x3h y3h
+
+# Choose the phase of the array
+# VDD_AO gets bumps only where a bump centre misses every partition, so a
+# column must stand over the output strip, and as many as can over the two
+# channels of the south leg; a row stands over the channel between u_iter0
+# and u_iter1. Where both channels cannot have a column (partitions wider
+# than the pitch less a channel), the one next to the output strip is
+# preferred. Among equal phases the one that keeps the lines furthest inside
+# their bands wins.
+proc band_margin {band phase pitch} {
+  lassign $band low high
+  set centre [expr {($low + $high) / 2}]
+  set line [expr {$phase + round(($centre - $phase) / $pitch) * $pitch}]
+  return [expr {($high - $low) / 2 - abs($line - $centre)}]
+}
+proc better {score other} {
+  foreach a [lrange $score 0 end-1] b [lrange $other 0 end-1] {
+    if {$a != $b} {
+      return [expr {$a > $b}]
+    }
+  }
+  return [expr {[lindex $score end] > [lindex $other end] + 1e-9}]
+}
+proc best_phase {bands pitch} {
+  set best {}
+  for {set step 0} {$step < round($pitch * 100)} {incr step} {
+    set phase [expr {$step / 100.0}]
+    set hits {}
+    set margin 1e9
+    foreach band $bands {
+      set band_margin [band_margin $band $phase $pitch]
+      lappend hits [expr {$band_margin >= 0}]
+      if {$band_margin >= 0} {
+        set margin [expr {min($margin, $band_margin)}]
+      }
+    }
+    set score [list {*}$hits $margin]
+    if {![llength $best] || [better $score [lindex $best 0]]} {
+      set best [list $score $phase]
+    }
+  }
+  return $best
+}
+set strip [list $x3h [expr {$S - $bump_pad / 2}]]
+set column_bands [list $strip [list $x2h $x3l] [list $x1h $x2l]]
+set column_names {"output strip" "channel u_iter2-u_iter3" "channel u_iter1-u_iter2"}
+set row_bands [list [list $y1h $y0l]]
+lassign [best_phase $column_bands $bump_pitch] column_score x_phase
+lassign [best_phase $row_bands $bump_pitch] row_score y_phase
+if {![lindex $column_score 0] || ![lindex $row_score 0]} {
+  error "no phase of the array puts a bump column over the output strip and a row over the west channel"
+}
+foreach name $column_names hit [lrange $column_score 0 end-1] band $column_bands {
+  puts [format "bump column over the %s: %s (%.2f um inside)" $name [expr {$hit ? "yes" : "no"}] [band_margin $band $x_phase $bump_pitch]]
+}
+puts [format "array phase x %.2f um, y %.2f um" $x_phase $y_phase]
+
+# Keep the bumps whose pad lies wholly on the die
+# A pad may not reach over the beamformer's quadrant nor off the square.
+proc pad_on_die {x y} {
+  set r [expr {$::bump_pad / 2}]
+  if {$x - $r < 0 || $y - $r < 0 || $x + $r > $::S || $y + $r > $::S} {
+    return 0
+  }
+  return [expr {!($x + $r > $::half && $y + $r > $::half)}]
+}
+proc over_partition {x y} {
+  dict for {name box} $::boxes {
+    lassign $box xl yl xh yh
+    if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Assign the nets
+# VSS alternates with supply in both directions, and a supply bump is
+# VDD_SRAD over a partition and VDD_AO elsewhere. Of the two checkerboards
+# the one that gives the partitions more supply bumps is taken, because
+# they draw most of the power, as long as the output strip keeps a VDD_AO
+# bump.
+proc lay_bumps {parity} {
+  set bumps {}
+  set lines [expr {int(ceil($::S / $::bump_pitch)) + 1}]
+  for {set j 0} {$j <= $lines} {incr j} {
+    set y [expr {$::y_phase + ($j - 1) * $::bump_pitch}]
+    for {set i 0} {$i <= $lines} {incr i} {
+      set x [expr {$::x_phase + ($i - 1) * $::bump_pitch}]
+      if {![pad_on_die $x $y]} {
+        continue
+      }
+      if {($i + $j) % 2 == $parity} {
+        set net VSS
+      } elseif {[over_partition $x $y]} {
+        set net VDD_SRAD
+      } else {
+        set net VDD_AO
+      }
+      lappend bumps [list [format "B%02d_%02d" $j $i] $net $x $y]
+    }
+  }
+  return $bumps
+}
+proc count_net {bumps net} {
+  return [llength [lsearch -all -index 1 $bumps $net]]
+}
+proc strip_has_ao {bumps} {
+  foreach bump $bumps {
+    lassign $bump name net x y
+    if {$net eq "VDD_AO" && $x >= [lindex $::strip 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+set bumps {}
+foreach parity {0 1} {
+  set candidate [lay_bumps $parity]
+  if {![strip_has_ao $candidate]} {
+    continue
+  }
+  if {![llength $bumps] || [count_net $candidate VDD_SRAD] > [count_net $bumps VDD_SRAD]} {
+    set bumps $candidate
+  }
+}
+if {![llength $bumps]} {
+  error "neither checkerboard gives the output strip a VDD_AO bump"
+}
+set counts [dict create]
+foreach net {VSS VDD_SRAD VDD_AO} {
+  dict set counts $net [count_net $bumps $net]
+}
+
+# Write the bump list
+set out [open $build_dir/bumps.csv w]
+puts $out "name,net,x_um,y_um"
+foreach bump $bumps {
+  lassign $bump name net x y
+  puts $out [format "%s,%s,%.3f,%.3f" $name $net $x $y]
+}
+close $out
+puts "wrote $build_dir/bumps.csv: [llength $bumps] bumps, [dict get $counts VSS] VSS, [dict get $counts VDD_SRAD] VDD_SRAD, [dict get $counts VDD_AO] VDD_AO"
+foreach bump $bumps {
+  lassign $bump name net x y
+  if {$net eq "VDD_AO"} {
+    puts [format "  VDD_AO bump %s at (%.2f, %.2f)" $name $x $y]
+  }
+}
