@@ -8,7 +8,8 @@ are in the specification (``specification.rst``).
 Top ports
 ---------
 
-All ``clk`` ports are sampled on the rising edge. ``LANES`` is 2.
+All ``clk`` ports are sampled on the rising edge. The sizing parameter
+``LANES`` is 1 (see the specification, "Sizing").
 
 .. list-table::
    :header-rows: 1

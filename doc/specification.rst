@@ -323,6 +323,51 @@ Resets
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0 during ``rst_n`` and while the
 partitions are not ON, and ``ring_out_valid`` is 0 during ``ring_rst_n``.
+Sizing
+------
+
+``LANES``, the number of voxels a partition takes per cycle, sets the size
+of the engine; the specification accepts 1 to 3 and scales the throughput
+with it. A plane takes ``32*ceil(32/LANES)`` cycles plus at most 64 stall
+cycles, so the sustained rate is ``LANES`` voxels per cycle less the stalls.
+The value was chosen at the first synthesis of the partition as the one that
+comes nearest the estimate of 22,000 cells, with no function added or
+removed. The counts come from the project's synthesis (slow corner, LVT and
+SLVT, clock gating, registers kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - flip-flops
+     - clock gates
+     - SLVT
+     - distance from 22,000
+   * - 1
+     - 18,248
+     - 5,712
+     - 230
+     - 8.2%
+     - 3,752
+   * - 2
+     - 26,560
+     - 7,095
+     - 293
+     - 9.5%
+     - 4,560
+   * - 3
+     - 35,559
+     - 8,618
+     - 355
+     - 10.8%
+     - 13,559
+
+``LANES`` is therefore 1. With four partitions of about 20,000 placed cells
+and a top of about 11,000, the engine comes near the planned 100,000 placed
+instances. The engine then sustains about one voxel per cycle; at
+``LANES`` = 2 the same RTL sustains about two (see the run records).
+
 Reference model and test vectors
 --------------------------------
 

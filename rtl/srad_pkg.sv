@@ -3,7 +3,7 @@
 package srad_pkg;
 
   // Voxel lanes per partition, the sizing parameter
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   localparam int VOXEL_BITS = 12;
   localparam int COND_BITS  = 8;
