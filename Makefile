@@ -22,14 +22,19 @@ ITER_LAYOUT_INPUTS := $(COMMON_INPUTS) $(ITER_SETTINGS) $(ITER_SDC)
 
 .PHONY: all ci-flow srad_iter srad_iter-synth srad_iter-floorplan srad_iter-scan srad_iter-pdn \
   srad_iter-place srad_iter-check srad_iter-equiv srad_iter-picture srad_iter-views \
-  srad_iter-early clean-srad_iter help
+  srad_iter-early srad_iter-cts srad_iter-route srad_iter-eco srad_iter-finish srad_iter-gds \
+  srad_iter-routed-picture srad_iter-ir srad_iter-equiv-final clean-srad_iter help
 
 all: srad_iter
 
 help:
-	@echo "make srad_iter        partition through placement, checks, picture and views"
+	@echo "make srad_iter        partition to GDS, with checks, pictures and views"
 	@echo "make ci-flow          what CI runs: placement, own checks, equivalence"
-	@echo "make srad_iter-STAGE  one stage and those before it (synth floorplan scan pdn place)"
+	@echo "make srad_iter-STAGE  one stage and those before it (synth floorplan scan pdn place"
+	@echo "                      cts route finish gds views)"
+	@echo "make srad_iter-eco    timing repair on the routed layout; ITER_ECO=1 takes it to GDS"
+	@echo "make srad_iter-ir     static drop of the final layout"
+	@echo "make srad_iter-equiv-final  equivalence of the final netlist with the RTL"
 	@echo "make srad_iter-early  sign-off's early run on the placed DEF"
 
 # Partition stages
@@ -75,17 +80,80 @@ srad_iter-picture: srad_iter-place
 	  env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ITER)/5_place.def FLOW_PNG=$(ITER)/placed.png \
 	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/common/picture.tcl
 
-srad_iter-views: srad_iter-place
+# Clock tree, routing, timing repair on the routed layout, fill
+ITER_ROUTE_INPUTS := $(ITER_LAYOUT_INPUTS) flow/common/sdc.tcl
+
+srad_iter-cts: srad_iter-place
+	@$(STAGE) 6_cts $(ITER)/6_cts.stamp "$(ITER)/6_cts.odb $(ITER)/6_cts.def" \
+	  "$(ITER)/5_place.stamp $(ITER_ROUTE_INPUTS) $(ITER_FLOW)/cts.tcl" \
+	  $(call pnr_run,$(ITER_FLOW)/cts.tcl)
+
+srad_iter-route: srad_iter-cts
+	@$(STAGE) 7_route $(ITER)/7_route.stamp "$(ITER)/7_route.odb $(ITER)/7_route.def $(ITER)/7_route.spef" \
+	  "$(ITER)/6_cts.stamp $(ITER_ROUTE_INPUTS) $(ITER_FLOW)/route.tcl" \
+	  $(call pnr_run,$(ITER_FLOW)/route.tcl)
+
+# ECO_SPEF_SLOW and ECO_SPEF_FAST name sign-off's parasitics to repair on
+srad_iter-eco: srad_iter-route
+	@$(STAGE) 8_eco $(ITER)/8_eco.stamp "$(ITER)/8_eco.odb $(ITER)/8_eco.def" \
+	  "$(ITER)/7_route.stamp $(ITER_ROUTE_INPUTS) $(ITER_FLOW)/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)" \
+	  $(if $(ECO_SPEF_SLOW),env ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
+	  $(call pnr_run,$(ITER_FLOW)/eco.tcl)
+
+# The final stage takes the routed layout, or the repaired one with ITER_ECO=1
+ITER_ECO ?= 0
+ifeq ($(ITER_ECO),1)
+ITER_ROUTED := 8_eco
+ITER_ROUTED_TARGET := srad_iter-eco
+else
+ITER_ROUTED := 7_route
+ITER_ROUTED_TARGET := srad_iter-route
+endif
+
+srad_iter-finish: $(ITER_ROUTED_TARGET)
+	@$(STAGE) 9_finish $(ITER)/9_finish.stamp \
+	  "$(ITER)/final.odb $(ITER)/final.def $(ITER)/final.v $(ITER)/final.eq.v $(ITER)/final.spef" \
+	  "$(ITER)/$(ITER_ROUTED).stamp $(ITER_ROUTE_INPUTS) $(ITER_FLOW)/finish.tcl" \
+	  env FLOW_SOURCE=$(ITER)/$(ITER_ROUTED).odb $(call pnr_run,$(ITER_FLOW)/finish.tcl)
+
+srad_iter-equiv-final: srad_iter-finish
+	@$(STAGE) equiv_final $(ITER)/equiv_final.stamp "$(ITER)/equiv_final/report.json" \
+	  "$(ITER)/9_finish.stamp $(KIT_INPUTS) $(EQUIV_SCRIPT) $(ITER_RTL)" \
+	  $(call equiv_run,srad_iter,$(ITER)/equiv_final,$(ITER)/final.eq.v,$(ITER)/synth/stages,$(ITER_RTL))
+
+# Stream the final layout with the kit's cell layouts; the SRAMs stay black boxes
+srad_iter-gds: srad_iter-finish
+	@$(STAGE) gds $(ITER)/gds.stamp "$(ITER)/final.gds" \
+	  "$(ITER)/9_finish.stamp $(KIT_INPUTS) flow/common/gds.py" \
+	  klayout -zz -r flow/common/gds.py -rd tech=$(KIT_LAYER_MAP) \
+	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" -rd cells="$(KIT_CELL_GDS)" \
+	  -rd design_def=$(ITER)/final.def -rd top=srad_iter -rd out=$(ITER)/final.gds -rd black_boxes=^fakeram
+
+srad_iter-routed-picture: srad_iter-finish
+	@$(STAGE) routed_picture $(ITER)/routed_picture.stamp "$(ITER)/routed.png" \
+	  "$(ITER)/9_finish.stamp $(KIT_INPUTS) flow/common/picture.tcl" \
+	  env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ITER)/final.def FLOW_PNG=$(ITER)/routed.png \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/common/picture.tcl
+
+# Static drop of the final layout at the typical corner
+srad_iter-ir: srad_iter-finish
+	@$(STAGE) ir $(ITER)/ir.stamp "$(ITER)/ir/summary.txt" \
+	  "$(ITER)/9_finish.stamp $(ITER_LAYOUT_INPUTS) $(ITER_FLOW)/ir.tcl" \
+	  $(call pnr_run,$(ITER_FLOW)/ir.tcl)
+
+# Views for the top from the final layout, one corner a session
+srad_iter-views: srad_iter-finish
 	@for corner in SS TT FF; do \
 	  $(STAGE) views_$$corner $(ITER)/views_$$corner.stamp "$(ITER)/views/srad_iter_$$corner.lib" \
-	    "$(ITER)/5_place.stamp $(ITER_LAYOUT_INPUTS) $(ITER_FLOW)/views.tcl" \
+	    "$(ITER)/9_finish.stamp $(ITER_ROUTE_INPUTS) $(ITER_FLOW)/views.tcl" \
 	    env FLOW_CORNER=$$corner $(call pnr_run,$(ITER_FLOW)/views.tcl) || exit 1; \
 	done
 
 srad_iter-early: srad_iter-place
 	signoff run signoff/srad_iter.toml --early $(ITER)/5_place.def
 
-srad_iter: srad_iter-check srad_iter-picture srad_iter-views
+srad_iter: srad_iter-check srad_iter-picture srad_iter-gds srad_iter-routed-picture srad_iter-views \
+  srad_iter-equiv-final
 
 # CI: placement, own checks and equivalence of the partition, and what the
 # included flows add to CI_TARGETS
@@ -97,8 +165,9 @@ endif
 
 # Remove what the flow made, but not the run notes beside it
 clean-srad_iter:
-	rm -rf $(ITER)/synth $(ITER)/logs $(ITER)/reports $(ITER)/views $(ITER)/equiv $(ITER)/*.stamp \
-	  $(ITER)/*.odb $(ITER)/*.def $(ITER)/*.v $(ITER)/*.png $(ITER)/*.txt
+	rm -rf $(ITER)/synth $(ITER)/logs $(ITER)/reports $(ITER)/views $(ITER)/equiv $(ITER)/ir $(ITER)/*.stamp \
+	  $(ITER)/*.odb $(ITER)/*.def $(ITER)/*.v $(ITER)/*.png $(ITER)/*.txt $(ITER)/*.spef $(ITER)/*.sdc \
+	  $(ITER)/*.gds
 
 # The top level's flow
 -include flow/srad_top.mk

@@ -27,6 +27,10 @@ KIT_CELL_LEFS := $(foreach vt,$(KIT_VTS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_
 KIT_MACRO_LEFS := $(KIT_LEF_DIR)/fakeram_256x64.lef $(KIT_LEF_DIR)/fakeram7_256x32.lef
 KIT_RC := $(PLATFORM_DIR)/setRC.tcl
 
+# Cell layouts and the layer map for streaming
+KIT_CELL_GDS := $(foreach vt,$(KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # Threads for every tool call
 FLOW_THREADS ?= 8
 

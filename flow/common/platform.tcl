@@ -13,8 +13,21 @@ read_lef $::env(KIT_TECH_LEF)
 foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(KIT_LIBS_$flow_corner) {
-  read_liberty $lib
+
+# Read one corner's Liberty, or each corner of flow_corners (name and view)
+# into a session that times them together
+if {[info exists flow_corners]} {
+  define_corners {*}[dict keys $flow_corners]
+  dict for {corner view} $flow_corners {
+    foreach lib $::env(KIT_LIBS_$view) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  puts "flow: corners [dict keys $flow_corners] timed together"
+} else {
+  foreach lib $::env(KIT_LIBS_$flow_corner) {
+    read_liberty $lib
+  }
 }
 
 # Keep repair to cells that have a scan twin or route well, and its buffers

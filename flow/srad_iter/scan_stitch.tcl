@@ -48,7 +48,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
   }
 
-  # Feed the first flip-flop from the chain's input port through a port buffer
+  # Feed the first flip-flop from the chain's input port through a port
+  # buffer. Repair would take the buffer out of a path that the held scan
+  # enable leaves untimed, so it is kept as it is.
   set port [$block findBTerm "scan_in\[$chain\]"]
   set in_net [$port getNet]
   if {$in_net eq "NULL"} {
@@ -59,6 +61,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$buffer findITerm A] connect $in_net
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
   [$buffer findITerm Y] connect $previous
+  $buffer setDoNotTouch 1
 
   # Link each flip-flop's output to the next one's scan input
   foreach entry $members {
@@ -83,6 +86,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set input [$driver findITerm A]
     $input disconnect
     $input connect $previous
+    $driver setDoNotTouch 1
   } else {
     if {$driver ne ""} {
       foreach pin [$driver getITerms] {
@@ -94,6 +98,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
+    $buffer setDoNotTouch 1
   }
   puts "scan: chain $chain of $length flip-flops"
 }

@@ -1,6 +1,7 @@
 # srad_iter views for the top, one corner a session
 
 source flow/common/platform.tcl
+source flow/common/sdc.tcl
 source flow/srad_iter/settings.tcl
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
@@ -8,22 +9,21 @@ if {[info exists ::env(FLOW_HOOKS)]} {
 
 set view_dir $build_dir/views
 file mkdir $view_dir
-read_db $build_dir/5_place.odb
+read_db $build_dir/final.odb
 
-# Read the constraints without drivers and derates. A driver on the clock
-# port would enter every arc of the view, and the top derates the view's arcs
-# itself.
-set fh [open $sdc_func]
-set lines [split [read $fh] \n]
-close $fh
-set view_sdc $view_dir/$design.$flow_corner.sdc
-set fh [open $view_sdc w]
-puts $fh [join [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_timing_derate)}] \n]
-close $fh
-read_sdc $view_sdc
+# Read the constraints without drivers and derates, against the built tree.
+# A driver on the clock port would enter every arc of the view, and the top
+# derates the view's arcs itself. Each corner has a session of its own,
+# since with several loaded every view gets the slow corner's
+# clock-to-output.
+set ::clock_tree_built 1
+read_sdc [derive_sdc $sdc_func $view_dir/$design.$flow_corner.sdc {^\s*(set_driving_cell|set_timing_derate)}]
+set_propagated_clock [all_clocks]
 flow_wires
-set_routing_layers -signal $bottom_routing_layer-$top_routing_layer
-estimate_parasitics -placement
+
+# Time the wires as the final stage extracted them. The kit has one set of
+# extraction rules for every corner.
+read_spef $build_dir/final.spef
 
 # Write the timing view, and the abstract once
 write_timing_model -library_name ${design}_$flow_corner -cell_name $design $view_dir/${design}_$flow_corner.lib
