@@ -1,0 +1,244 @@
+// Configuration and status crossings
+
+module srad_cfg_sync (
+  // Ring side
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        commit_request,
+  input  logic        shadow_fixed_scale,
+  input  logic [8:0]  shadow_planes,
+  input  logic [7:0]  shadow_step,
+  input  logic [15:0] shadow_scale_init,
+  input  logic [31:0] shadow_sched,
+  input  logic [4:0]  shadow_box_x0,
+  input  logic [4:0]  shadow_box_x1,
+  input  logic [4:0]  shadow_box_y0,
+  input  logic [4:0]  shadow_box_y1,
+  input  logic [8:0]  shadow_box_z0,
+  input  logic [8:0]  shadow_box_z1,
+  output logic        commit_busy,
+  output logic [15:0] ring_scale_meas,
+  output logic [15:0] ring_volumes,
+  output logic        frame_error_seen,
+  output logic        abandoned_seen,
+  output logic        powered,
+
+  // Main clock side
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        cfg_fixed_scale,
+  output logic [8:0]  cfg_planes,
+  output logic [7:0]  cfg_step,
+  output logic [15:0] cfg_scale_init,
+  output logic [31:0] cfg_sched,
+  output logic [4:0]  cfg_box_x0,
+  output logic [4:0]  cfg_box_x1,
+  output logic [4:0]  cfg_box_y0,
+  output logic [4:0]  cfg_box_y1,
+  output logic [8:0]  cfg_box_z0,
+  output logic [8:0]  cfg_box_z1,
+  input  logic        frame_error_event,
+  input  logic        abandoned_event,
+  input  logic [15:0] scale_meas,
+  input  logic [15:0] volumes,
+  input  logic        pwr_ack
+);
+
+  localparam int CONFIG_BITS = 104;
+
+  typedef enum logic [1:0] {
+    COMMIT_IDLE    = 2'd0,
+    COMMIT_SETTLE  = 2'd1,
+    COMMIT_REQUEST = 2'd2,
+    COMMIT_RELEASE = 2'd3
+  } commit_state_t;
+
+  commit_state_t          commit_state;
+  logic                   commit_pending;
+  logic                   commit_req;
+  logic                   commit_ack_ring;
+  logic                   commit_req_clk;
+  logic                   commit_ack;
+  logic [CONFIG_BITS-1:0] shadow_set;
+  logic [CONFIG_BITS-1:0] hold_set;
+  logic [CONFIG_BITS-1:0] committed_set;
+  logic [CONFIG_BITS-1:0] reset_set;
+
+  logic                   status_req;
+  logic                   status_ack_ring;
+  logic                   status_req_clk;
+  logic                   status_ack;
+  logic                   frame_error_pending;
+  logic                   abandoned_pending;
+  logic [15:0]            hold_scale_meas;
+  logic [15:0]            hold_volumes;
+  logic                   hold_frame_error;
+  logic                   hold_abandoned;
+
+  assign shadow_set = {shadow_fixed_scale, shadow_planes, shadow_step, shadow_scale_init,
+                       shadow_sched, shadow_box_x0, shadow_box_x1, shadow_box_y0,
+                       shadow_box_y1, shadow_box_z0, shadow_box_z1};
+
+  assign reset_set = {1'b0, 9'd15, 8'd32, 16'h2000, 32'h8080_8080, 5'd0, 5'd31, 5'd0,
+                      5'd31, 9'd0, 9'd511};
+
+  assign {cfg_fixed_scale, cfg_planes, cfg_step, cfg_scale_init, cfg_sched, cfg_box_x0,
+          cfg_box_x1, cfg_box_y0, cfg_box_y1, cfg_box_z0, cfg_box_z1} = committed_set;
+
+  // Synchronise the handshake bits
+  // The acknowledges reset to 1 on the ring side, so after ring_rst_n no new
+  // handshake starts until the clk side is seen idle.
+  srad_sync #(.RESET_VALUE(1'b1)) u_sync_commit_ack (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .async_in (commit_ack),
+    .sync_out (commit_ack_ring)
+  );
+
+  srad_sync #(.RESET_VALUE(1'b0)) u_sync_commit_req (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (commit_req),
+    .sync_out (commit_req_clk)
+  );
+
+  srad_sync #(.RESET_VALUE(1'b1)) u_sync_status_ack (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .async_in (status_ack),
+    .sync_out (status_ack_ring)
+  );
+
+  srad_sync #(.RESET_VALUE(1'b0)) u_sync_status_req (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (status_req),
+    .sync_out (status_req_clk)
+  );
+
+  srad_sync #(.RESET_VALUE(1'b0)) u_sync_powered (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .async_in (pwr_ack),
+    .sync_out (powered)
+  );
+
+  // Run the commit handshake, ring side
+  // A commit written while one is in flight waits and then takes the shadow
+  // set as it is when the hold register loads.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      commit_state   <= COMMIT_IDLE;
+      commit_pending <= 1'b0;
+      commit_req     <= 1'b0;
+    end else begin
+      case (commit_state)
+        COMMIT_IDLE: begin
+          if (commit_pending && !commit_ack_ring)
+            commit_state <= COMMIT_SETTLE;
+        end
+        COMMIT_SETTLE: begin
+          commit_req   <= 1'b1;
+          commit_state <= COMMIT_REQUEST;
+        end
+        COMMIT_REQUEST: begin
+          if (commit_ack_ring) begin
+            commit_req   <= 1'b0;
+            commit_state <= COMMIT_RELEASE;
+          end
+        end
+        default: begin
+          if (!commit_ack_ring)
+            commit_state <= COMMIT_IDLE;
+        end
+      endcase
+
+      if (commit_request)
+        commit_pending <= 1'b1;
+      else if (commit_state == COMMIT_IDLE && !commit_ack_ring)
+        commit_pending <= 1'b0;
+    end
+  end
+
+  // Load the hold register one ring cycle ahead of the request
+  // No reset, so a ring_rst_n in mid-commit can never change what the clk
+  // side is copying.
+  always_ff @(posedge ring_clk) begin
+    if (commit_state == COMMIT_IDLE && commit_pending && !commit_ack_ring)
+      hold_set <= shadow_set;
+  end
+
+  assign commit_busy = commit_pending || commit_state != COMMIT_IDLE;
+
+  // Take the committed set, clk side
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      committed_set <= reset_set;
+      commit_ack    <= 1'b0;
+    end else if (commit_req_clk && !commit_ack) begin
+      committed_set <= hold_set;
+      commit_ack    <= 1'b1;
+    end else if (!commit_req_clk && commit_ack) begin
+      commit_ack <= 1'b0;
+    end
+  end
+
+  // Poll the status, ring side
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      status_req       <= 1'b0;
+      ring_scale_meas  <= '0;
+      ring_volumes     <= '0;
+      frame_error_seen <= 1'b0;
+      abandoned_seen   <= 1'b0;
+    end else begin
+      frame_error_seen <= 1'b0;
+      abandoned_seen   <= 1'b0;
+      if (!status_req && !status_ack_ring) begin
+        status_req <= 1'b1;
+      end else if (status_req && status_ack_ring) begin
+        status_req       <= 1'b0;
+        ring_scale_meas  <= hold_scale_meas;
+        ring_volumes     <= hold_volumes;
+        frame_error_seen <= hold_frame_error;
+        abandoned_seen   <= hold_abandoned;
+      end
+    end
+  end
+
+  // Collect events until the next status transfer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_ack          <= 1'b0;
+      frame_error_pending <= 1'b0;
+      abandoned_pending   <= 1'b0;
+    end else if (status_req_clk && !status_ack) begin
+      status_ack          <= 1'b1;
+      frame_error_pending <= 1'b0;
+      abandoned_pending   <= 1'b0;
+    end else begin
+      frame_error_pending <= frame_error_pending || frame_error_event;
+      abandoned_pending   <= abandoned_pending || abandoned_event;
+      if (!status_req_clk && status_ack)
+        status_ack <= 1'b0;
+    end
+  end
+
+  // Hold the status for the ring side
+  // No reset, so an rst_n while the ring side copies cannot hand it a mix.
+  always_ff @(posedge clk) begin
+    if (status_req_clk && !status_ack) begin
+      hold_scale_meas  <= scale_meas;
+      hold_volumes     <= volumes;
+      hold_frame_error <= frame_error_pending || frame_error_event;
+      hold_abandoned   <= abandoned_pending || abandoned_event;
+    end
+  end
+
+  // Check that held data never moves while the other side may copy it
+  a_hold_set_stable: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
+    (commit_req || commit_state == COMMIT_RELEASE) |=> $stable(hold_set));
+  a_status_hold_stable: assert property (@(posedge clk) disable iff (!rst_n)
+    status_ack |=> $stable({hold_scale_meas, hold_volumes, hold_frame_error, hold_abandoned}));
+
+endmodule
