@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/common/platform.mk
 include tools/tools.mk
+include tests/tests.mk
 
 STAGE := bash flow/common/stage.sh
 KIT_INPUTS := flow/common/platform.mk tools/tools.mk
