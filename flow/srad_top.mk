@@ -14,15 +14,21 @@ TOP_KEEP ?=
 TOP_PARTITION_LEF ?= $(ITER)/views/srad_iter.lef
 TOP_PARTITION_LIB ?= $(ITER)/views/srad_iter_SS.lib
 TOP_PARTITION_TARGET ?= srad_iter-views
+TOP_PARTITION_VIEWS := $(foreach corner,SS TT FF,$(dir $(TOP_PARTITION_LIB))srad_iter_$(corner).lib)
 
-# One run at a time on four threads
-TOP_THREADS := 4
-TOP_TARGETS := srad_top srad_top-synth srad_top-floorplan srad_top-bumps srad_top-pdn \
-  srad_top-place srad_top-check srad_top-picture srad_top-early
+# One run at a time on eight threads
+TOP_THREADS := 8
+TOP_TARGETS := srad_top srad_top-synth srad_top-floorplan srad_top-scan srad_top-bumps srad_top-pdn \
+  srad_top-place srad_top-check srad_top-picture srad_top-early srad_top-cts srad_top-route srad_top-eco \
+  srad_top-finish srad_top-gds srad_top-routed-picture srad_top-flat srad_top-check-final
 $(TOP_TARGETS): FLOW_THREADS := $(TOP_THREADS)
 
-TOP_LAYOUT_INPUTS := $(COMMON_INPUTS) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
-top_pnr = env SRAD_ITER_LEF=$(TOP_PARTITION_LEF) SRAD_ITER_LIB=$(TOP_PARTITION_LIB) $(call pnr_run,$(1))
+# Hooks of the layout tool for the top alone
+TOP_HOOKS := tools/srad_top_hooks.tcl
+
+TOP_LAYOUT_INPUTS := $(COMMON_INPUTS) $(TOP_HOOKS) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+top_pnr = env SRAD_ITER_LEF=$(TOP_PARTITION_LEF) SRAD_ITER_LIB=$(TOP_PARTITION_LIB) TOP_HOOKS=$(TOP_HOOKS) \
+  $(call pnr_run,$(1))
 
 .PHONY: $(TOP_TARGETS) clean-srad_top
 
@@ -37,26 +43,111 @@ srad_top-floorplan: srad_top-synth
 	  "$(TOP)/1_synth.stamp $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/floorplan.tcl" \
 	  $(call top_pnr,$(TOP_FLOW)/floorplan.tcl)
 
+srad_top-scan: srad_top-floorplan
+	@$(STAGE) 3_scan $(TOP)/3_scan.stamp "$(TOP)/3_scan.odb $(TOP)/3_scan.def" \
+	  "$(TOP)/2_floorplan.stamp $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/scan_swap.tcl" \
+	  $(call top_pnr,$(TOP_FLOW)/scan_swap.tcl)
+
 srad_top-bumps: srad_top-floorplan
 	@$(STAGE) 3_bumps $(TOP)/3_bumps.stamp "$(TOP)/bumps.csv" \
 	  "$(TOP)/2_floorplan.stamp $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/bumps.tcl" \
 	  $(call top_pnr,$(TOP_FLOW)/bumps.tcl)
 
-srad_top-pdn: srad_top-bumps
+srad_top-pdn: srad_top-bumps srad_top-scan
 	@$(STAGE) 4_pdn $(TOP)/4_pdn.stamp "$(TOP)/4_pdn.odb $(TOP)/4_pdn.def $(TOP)/power_sources.toml" \
-	  "$(TOP)/3_bumps.stamp $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/pdn.tcl" \
+	  "$(TOP)/3_bumps.stamp $(TOP)/3_scan.stamp $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/pdn.tcl" \
 	  $(call top_pnr,$(TOP_FLOW)/pdn.tcl)
 
 srad_top-place: srad_top-pdn
 	@$(STAGE) 5_place $(TOP)/5_place.stamp "$(TOP)/5_place.odb $(TOP)/5_place.def" \
-	  "$(TOP)/4_pdn.stamp $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/place.tcl" \
+	  "$(TOP)/4_pdn.stamp $(TOP_LAYOUT_INPUTS) flow/common/sdc.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl" \
 	  $(call top_pnr,$(TOP_FLOW)/place.tcl)
+
+# Clock trees, routing, timing repair on the routed layout, fill
+TOP_ROUTE_INPUTS := $(TOP_LAYOUT_INPUTS) $(TOP_PARTITION_VIEWS)
+
+srad_top-cts: srad_top-place
+	@$(STAGE) 6_cts $(TOP)/6_cts.stamp "$(TOP)/6_cts.odb $(TOP)/6_cts.def" \
+	  "$(TOP)/5_place.stamp $(TOP_ROUTE_INPUTS) $(TOP_FLOW)/cts.tcl" \
+	  $(call top_pnr,$(TOP_FLOW)/cts.tcl)
+
+srad_top-route: srad_top-cts
+	@$(STAGE) 7_route $(TOP)/7_route.stamp "$(TOP)/7_route.odb $(TOP)/7_route.def $(TOP)/7_route.spef" \
+	  "$(TOP)/6_cts.stamp $(TOP_ROUTE_INPUTS) $(TOP_FLOW)/route.tcl" \
+	  $(call top_pnr,$(TOP_FLOW)/route.tcl)
+
+# ECO_SPEF_SLOW and ECO_SPEF_FAST name sign-off's parasitics to repair on
+srad_top-eco: srad_top-route
+	@$(STAGE) 8_eco $(TOP)/8_eco.stamp "$(TOP)/8_eco.odb $(TOP)/8_eco.def" \
+	  "$(TOP)/7_route.stamp $(TOP_ROUTE_INPUTS) $(TOP_FLOW)/eco.tcl $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)" \
+	  $(if $(ECO_SPEF_SLOW),env ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
+	  $(call top_pnr,$(TOP_FLOW)/eco.tcl)
+
+# The final stage takes the routed layout, or the repaired one with TOP_ECO=1
+TOP_ECO ?= 0
+ifeq ($(TOP_ECO),1)
+TOP_ROUTED := 8_eco
+TOP_ROUTED_TARGET := srad_top-eco
+else
+TOP_ROUTED := 7_route
+TOP_ROUTED_TARGET := srad_top-route
+endif
+
+srad_top-finish: $(TOP_ROUTED_TARGET)
+	@$(STAGE) 9_finish $(TOP)/9_finish.stamp \
+	  "$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef" \
+	  "$(TOP)/$(TOP_ROUTED).stamp $(TOP_ROUTE_INPUTS) $(TOP_FLOW)/finish.tcl" \
+	  env FLOW_SOURCE=$(TOP)/$(TOP_ROUTED).odb $(call top_pnr,$(TOP_FLOW)/finish.tcl)
+
+# Stream the top with the kit's cell layouts and the partition's own; the
+# SRAMs stay black boxes
+TOP_PARTITION_GDS ?= $(ITER)/final.gds
+
+srad_top-gds: srad_top-finish
+	@$(STAGE) gds $(TOP)/gds.stamp "$(TOP)/final.gds" \
+	  "$(TOP)/9_finish.stamp $(KIT_INPUTS) flow/common/gds.py $(TOP_FLOW)/gds_blocks.py $(TOP_PARTITION_LEF) \
+	  $(TOP_PARTITION_GDS)" \
+	  bash -c 'klayout -zz -r flow/common/gds.py -rd tech=$(KIT_LAYER_MAP) \
+	  -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(abspath $(TOP_PARTITION_LEF))" -rd cells="$(KIT_CELL_GDS)" \
+	  -rd design_def=$(TOP)/final.def -rd top=srad_top -rd out=$(TOP)/final_cells.gds \
+	  -rd black_boxes="^fakeram|^srad_iter$$" && \
+	  klayout -zz -r $(TOP_FLOW)/gds_blocks.py -rd top_gds=$(TOP)/final_cells.gds -rd blocks="$(TOP_PARTITION_GDS)" \
+	  -rd top=srad_top -rd out=$(TOP)/final.gds -rd black_boxes=^fakeram'
+
+srad_top-routed-picture: srad_top-finish
+	@$(STAGE) routed_picture $(TOP)/routed_picture.stamp "$(TOP)/routed.png" \
+	  "$(TOP)/9_finish.stamp $(COMMON_INPUTS) $(TOP_FLOW)/image.tcl" \
+	  env QT_QPA_PLATFORM=offscreen SRAD_ITER_LEF=$(TOP_PARTITION_LEF) \
+	  LAYOUT_DEF=$(CURDIR)/$(TOP)/final.def LAYOUT_IMAGE=$(CURDIR)/$(TOP)/routed.png \
+	  LAYOUT_HIDDEN_LAYERS="M8 M9 V7 V8" \
+	  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/image.tcl
+
+# Flat timing through the partitions' own netlists and wires, one mode and
+# corner a session
+TOP_FLAT_INPUTS := $(TOP)/9_finish.stamp $(ITER)/9_finish.stamp $(KIT_INPUTS) flow/common/platform.tcl \
+  $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW)/flat_timing.tcl
+
+srad_top-flat: srad_top-finish
+	@for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    $(STAGE) flat_$${mode}_$$corner $(TOP)/flat_$${mode}_$$corner.stamp "$(TOP)/flat/$${mode}_$$corner.summary.txt" \
+	      "$(TOP_FLAT_INPUTS)" env FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	      $(call top_pnr,$(TOP_FLOW)/flat_timing.tcl) || exit 1; \
+	  done; \
+	done
+	@cat $(TOP)/flat/*.summary.txt
 
 # Own check of the placed top, run every time
 srad_top-check: srad_top-place
 	@mkdir -p $(TOP)/logs
 	@env CHECK_DEF=$(TOP)/5_place.def $(call top_pnr,flow/check/srad_top_floorplan.tcl) \
 	  | tee $(TOP)/logs/check.log; test $${PIPESTATUS[0]} -eq 0
+
+# The same check of the final layout, with its routing
+srad_top-check-final: srad_top-finish
+	@mkdir -p $(TOP)/logs
+	@env CHECK_DEF=$(TOP)/final.def CHECK_ROUTED=1 $(call top_pnr,flow/check/srad_top_floorplan.tcl) \
+	  | tee $(TOP)/logs/check_final.log; test $${PIPESTATUS[0]} -eq 0
 
 srad_top-picture: srad_top-place
 	@$(STAGE) picture $(TOP)/picture.stamp "$(TOP)/placed.png" \
@@ -69,8 +160,9 @@ srad_top-picture: srad_top-place
 srad_top-early: srad_top-place
 	signoff run signoff/srad_top.toml --early $(TOP)/5_place.def
 
-srad_top: srad_top-check srad_top-picture
+srad_top: srad_top-check srad_top-picture srad_top-check-final srad_top-gds srad_top-routed-picture srad_top-flat
 
 clean-srad_top:
-	rm -rf $(TOP)/synth $(TOP)/logs $(TOP)/reports $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/*.def \
-	  $(TOP)/bumps.csv $(TOP)/power_sources.toml $(TOP)/sources_*.csv $(TOP)/*.png $(TOP)/floorplan.txt $(TOP)/stage_times.txt
+	rm -rf $(TOP)/synth $(TOP)/logs $(TOP)/reports $(TOP)/flat $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/*.def \
+	  $(TOP)/*.v $(TOP)/*.spef $(TOP)/*.gds $(TOP)/*.sdc $(TOP)/bumps.csv $(TOP)/power_sources.toml \
+	  $(TOP)/sources_*.csv $(TOP)/*.png $(TOP)/floorplan.txt $(TOP)/scan_chains.txt $(TOP)/stage_times.txt

@@ -11,6 +11,8 @@ set row_utilization_max 0.70
 set channel_utilization_max 0.80
 set orientations {u_iter0 R180 u_iter1 R0 u_iter2 R0 u_iter3 R0}
 
+set check_routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+
 read_lef $partition_lef
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
@@ -152,8 +154,12 @@ foreach bterm [$block getBTerms] {
 check [expr {![llength $misplaced]}] "every pin on its interface's edge [lrange $misplaced 0 4]"
 check [expr {![llength $high_pins]}] "no pin above $top_signal_layer [lrange $high_pins 0 4]"
 
-# Check the layers of wires and of the flow's settings
+# Check the layers of wires and of the flow's settings, and that no routed
+# wire reaches over the beamformer
 set high_wires {}
+set quadrant_wires {}
+set routed_nets 0
+set unrouted_nets {}
 foreach net [$block getNets] {
   set limit [expr {[$net getSigType] in {POWER GROUND} ? $top_supply_layer : $top_signal_layer}]
   foreach swire [$net getSWires] {
@@ -166,19 +172,78 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    incr routed_nets
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set high 0
+    set over 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
       set layer [$decoder getLayer]
-      if {$layer ne "NULL" && [above [$layer getName] $limit]} {
+      if {!$high && $layer ne "NULL" && [above [$layer getName] $limit]} {
         lappend high_wires [$net getName]
-        break
+        set high 1
+      }
+      if {!$over && $opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        lassign [$decoder getPoint] x y
+        if {[um $x] > $half + 1e-6 && [um $y] > $half + 1e-6} {
+          lappend quadrant_wires [$net getName]
+          set over 1
+        }
+      }
+    }
+  } elseif {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted_nets [$net getName]
+  }
+}
+check [expr {![llength $high_wires]}] "signal wires up to $top_signal_layer, supply up to $top_supply_layer [lrange $high_wires 0 4]"
+check [expr {![llength $quadrant_wires]}] "no routed wire over the beamformer quadrant [lrange $quadrant_wires 0 4]"
+check [expr {![above [lindex [split $signal_layers -] 1] $top_signal_layer]}] "the flow routes signals on $signal_layers"
+check [expr {![above $top_routing_layer $top_signal_layer]}] "the router's top layer $top_routing_layer is at most $top_signal_layer"
+if {$check_routed} {
+  check [expr {$routed_nets > 0 && ![llength $unrouted_nets]}] \
+    "$routed_nets nets routed, none left open [lrange $unrouted_nets 0 4]"
+}
+
+# Check that the partitions are joined to VDD_SRAD and VSS alone
+# Their grids end in M6 pins; the top's own supply, VDD_AO, may pass over
+# them only on the mesh above M7.
+set joins {}
+foreach name $partitions {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "none" : [$net getName]}]
+      if {$net_name ne [expr {$pin eq "VSS" ? "VSS" : "VDD_SRAD"}]} {
+        lappend joins "$name/$pin on $net_name"
       }
     }
   }
 }
-check [expr {![llength $high_wires]}] "signal wires up to $top_signal_layer, supply up to $top_supply_layer [lrange $high_wires 0 4]"
-check [expr {![above [lindex [split $signal_layers -] 1] $top_signal_layer]}] "the flow routes signals on $signal_layers"
+set low_ao {}
+set ao_net [$block findNet VDD_AO]
+if {$ao_net ne "NULL"} {
+  foreach swire [$ao_net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [above [[$shape getTechLayer] getName] $top_signal_layer]} {
+        continue
+      }
+      dict for {name box} $boxes {
+        lassign $box pxl pyl pxh pyh
+        if {[um [$shape xMin]] < $pxh - 1e-6 && [um [$shape xMax]] > $pxl + 1e-6 &&
+            [um [$shape yMin]] < $pyh - 1e-6 && [um [$shape yMax]] > $pyl + 1e-6} {
+          lappend low_ao "[[$shape getTechLayer] getName] over $name"
+        }
+      }
+    }
+  }
+}
+check [expr {![llength $joins] && ![llength $low_ao]}] \
+  "partitions joined to VDD_SRAD and VSS alone [lrange $joins 0 3] [lrange [lsort -unique $low_ao] 0 3]"
 check [expr {$channel <= $channel_max}] "the flow's channel setting $channel um is at most $channel_max"
 
 # Check the staging SRAMs' places
@@ -264,7 +329,7 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
     continue
   }
   set box [$inst getBBox]

@@ -5,7 +5,7 @@ source flow/srad_top/settings.tcl
 if {[info exists ::env(FLOW_HOOKS)]} {
   source $::env(FLOW_HOOKS)
 }
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/3_scan.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -1,13 +1,22 @@
 # srad_top placement
 
 source flow/common/platform.tcl
+source flow/common/sdc.tcl
 source flow/srad_top/settings.tcl
-if {[info exists ::env(FLOW_HOOKS)]} {
-  source $::env(FLOW_HOOKS)
+foreach hooks {FLOW_HOOKS TOP_HOOKS} {
+  if {[info exists ::env($hooks)]} {
+    source $::env($hooks)
+  }
 }
 read_liberty $partition_lib
 read_db $build_dir/4_pdn.odb
-read_sdc $sdc_func
+
+# Leave out buffering against switching neighbours, which no limit asks for
+if {[info commands skip_noise_repair] ne ""} {
+  skip_noise_repair
+}
+
+read_sdc [derive_sdc $sdc_func $sdc_flow $sdc_flow_dropped $sdc_flow_added]
 flow_wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -40,6 +49,8 @@ set channel_boxes [dict create \
   u_iter3,out [list $x3h [um [$core yMin]] [um [$core xMax]] $y3h]]
 set clamps [dict create]
 set pins [dict create]
+set kept_clamps 0
+set fences [dict create]
 proc add_pin {key iterm} {
   set box [$iterm getBBox]
   dict lappend ::pins $key [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
@@ -74,9 +85,16 @@ foreach sender $partitions {
         dict set clamps $key [$clamp getName] $clamp
         add_pin $key $iterm
       }
+
+      # Keep the net from the partition to its clamp as it is. Repair would
+      # otherwise fold a clamp into the logic behind it and read the
+      # partition output directly, which the isolation must never do.
+      [$iterm getNet] setDoNotTouch 1
+      incr kept_clamps
     }
   }
 }
+puts "place: $kept_clamps clamp inputs kept"
 
 # Hold each group of clamps in its channel by the link's pins
 # The fence covers the channel only within clamp_reach of the link's pins,
@@ -112,15 +130,44 @@ dict for {key members} $clamps {
     $group addInst $clamp
   }
   puts [format "%d clamps in %s (%.1f %.1f %.1f %.1f)" [dict size $members] $name $xl $yl $xh $yh]
+  dict set fences $key [list $xl $yl $xh $yh]
 }
 
-# Buffer the ports
-buffer_ports
+# Keep the rest of the channels, the elbow and the gap over the south leg
+# for the links
+# Soft blockages keep global placement out of them, so that the hub stays in
+# the inner strip, while repair and legalising may still put buffers there.
+# At the elbow the links into u_iter0 and out of u_iter1 pass one another;
+# without the blockage the ring node's registers and the delay cells that
+# ring_clk's 300 ps hold uncertainty asks for settled there. The west
+# channel stays open up to the link input of u_iter0, for the ports at its
+# mouth and the header registers.
+set side [um [[$block getDieArea] xMax]]
+set gap_top [expr {$side / 2 - $core_margin}]
+set keep_clear [list \
+  [list $x1h $y1l $x2l [lindex [dict get $fences u_iter1,u_iter2] 1]] \
+  [list $x2h $y2l $x3l [lindex [dict get $fences u_iter2,u_iter3] 1]] \
+  [list $x2l $y2h $x3h $gap_top] \
+  [list [expr {$x0h - $elbow_reach}] $y1h $x2l $y0l]]
+foreach box $keep_clear {
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $box {dbu $value}]]
+  $blockage setSoft
+  puts [format "place: soft blockage (%.1f %.1f %.1f %.1f)" {*}$box]
+}
 
-# Place the cells for timing
+# Buffer the ports. The scan enable gets a port buffer of its own, from
+# which repair builds its tree.
+buffer_ports
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -buffer_name scan_en_input \
+  -net_name scan_en_buffered
+
+# Place the cells for timing, then stitch the chains by where the
+# flip-flops landed
 global_placement -timing_driven -density $place_density
 write_db $build_dir/5_1_global.odb
 write_def $build_dir/5_1_global.def
+source flow/srad_top/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
 
 # Repair and legalise
 # The synchronous reset and the SRAM read data cross the whole L to the
@@ -133,6 +180,7 @@ puts [format "place: before setup repair WNS %.1f ps, TNS %.1f ps" [sta::worst_s
 repair_timing -setup
 detailed_placement
 check_placement
+global_connect
 write_db $build_dir/5_place.odb
 write_def $build_dir/5_place.def
 

@@ -5,11 +5,16 @@ set build_dir build/srad_top
 set sdc_func constraints/srad_top.func.sdc
 set netlist $build_dir/synth/srad_top.v
 
-# Partition abstract
+# Partition abstract and its timing views, one a corner
 set partition_master srad_iter
 set partitions {u_iter0 u_iter1 u_iter2 u_iter3}
 set partition_lef [expr {[info exists ::env(SRAD_ITER_LEF)] ? $::env(SRAD_ITER_LEF) : "build/srad_iter/views/srad_iter.lef"}]
 set partition_lib [expr {[info exists ::env(SRAD_ITER_LIB)] ? $::env(SRAD_ITER_LIB) : "build/srad_iter/views/srad_iter_$flow_corner.lib"}]
+set partition_view_dir [file dirname $partition_lib]
+set partition_libs [dict create]
+foreach view {SS TT FF} {
+  dict set partition_libs $view $partition_view_dir/srad_iter_$view.lib
+}
 
 # Floorplan
 # Sizes in um. The outline is a square of side S less its north-east
@@ -19,11 +24,15 @@ set site asap7sc7p5t
 set sram_master fakeram_256x64
 set sram_search_depth 16
 set core_margin 1.08
-set channel 10.8
+# The links between partitions run through the channels and over the south
+# leg's north edges, so the channels take the 44 rows that fit in 12 um and
+# the gap over the south leg sets S. Global routing overflowed with 40 rows
+# and with a gap of 4.6 um.
+set channel 11.88
 set ring_corridor 5.4
 set output_strip_min 22.0
 set inner_strip_min 60.0
-set north_gap_min 4.32
+set north_gap_min 7.56
 set outline_step 1.08
 set partition_halo 0.54
 set sram_halo 1.08
@@ -37,9 +46,16 @@ set pin_ver_layers {M5 M7}
 set ring_pin_span {10.0 70.0}
 set stream_pin_inset 2.0
 
-# Routing
+# Scan: four chains on clk and chain 4 on ring_clk, each cut from one
+# ordering of its clock's flip-flops along a Hilbert curve over the die
+set scan_clock_chains {clk {0 1 2 3} ring_clk {4}}
+set scan_curve_order 10
+
+# Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+set bottom_routing_layer M2
+set top_routing_layer M7
 
 # Bumps and power grid
 set rail_nets {VDD_AO VDD_SRAD VSS}
@@ -56,3 +72,36 @@ set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 # Placement
 set place_density 0.55
 set clamp_reach 15.0
+set elbow_reach 16.0
+
+# Layout constraints: the functional SDC with the scan enable left free, so
+# that repair also sees the shift paths and buffers the enable. The enable
+# switches only while shifting, at a tenth of the clock, as the shift mode
+# times it.
+set sdc_flow $build_dir/$design.flow.sdc
+set sdc_flow_dropped {^\s*set_case_analysis\s.*scan_en}
+set sdc_flow_added {
+# Scan enable
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
+# Clock tree
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts_wire_layer M5
+set cts_max_skew 30
+set cts_setup_margin 30
+set cts_partition_tolerance 30
+# Hold slack kept in hand for flat timing, which reads the links between the
+# top and the partitions through the partitions' own trees
+set hold_margin 15
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 60
+
+# Routing
+set route_layer_adjustment 0.25
+set route_setup_margin 10
+set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Fill, after routing, as in the partition
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
