@@ -1,0 +1,568 @@
+Runs
+====
+
+A run is one pass of the flow over the whole design of one level, the
+partition ``srad_iter`` or the top ``srad_top``, with the RTL and scripts as
+they stood, up to the stage named in the table. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty unless a row
+says otherwise, and every SRAM path rests on the typical-only SRAM views with
+a 10% derate, so those figures are estimates. The records listed below the
+table cover the runs that decided something, failed ones included.
+
+.. image:: img/srad_top_small.png
+   :alt: routed top, four partitions along the outer edges of the L
+
+Table of runs
+-------------
+
+Partition runs are I01 to I15 and top runs carry a ``T-`` prefix. The source
+column tells where the slack comes from: ``place`` is the flow's own timing
+after placement with an ideal clock, ``tree`` the flow's own after the clock
+tree, ``route`` the flow's own on its extraction of the routed layout,
+``flat`` the flow's own timing of both routed levels linked together, and
+``sign-off`` the sign-off command on its own extraction. ``ECO`` is the
+flow's own timing on sign-off's parasitics, after the hold ECO. Apart from
+the flat row, the top reads each partition through its abstract and timing
+views, so its figures are estimates too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 5 24 7 6 9 7 8 12 5 13 7
+
+   * - run
+     - level
+     - change
+     - stage
+     - source
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - router DRC
+     - area or utilisation
+     - cells
+   * - I01
+     - iter
+     - first synthesis of the full RTL (``LANES`` = 2), no clock gating
+     - placement
+     - place
+     - +55.1
+     - 0
+     - +23.9
+     - 0.099
+     - \-
+     - 55.3%, die 102.006 x 175.770 um
+     - 32,172 synth
+   * - I02
+     - iter
+     - clock gating in sets of 8 bits and more
+     - placement
+     - place
+     - +71.4
+     - 0
+     - +24.1
+     - 0.099
+     - \-
+     - 55.2%
+     - 27,502 synth
+   * - I03
+     - iter
+     - clock gating in sets of 24 bits and more
+     - placement
+     - place
+     - +31.1
+     - 0
+     - +23.5
+     - 0.099
+     - \-
+     - 55.0%, die 98.172 x 169.020 um
+     - 26,992 synth
+   * - I04
+     - iter
+     - I03 with four datapath units kept as hierarchy (rejected)
+     - placement
+     - place
+     - +45.5
+     - 0
+     - +23.0
+     - 0.099
+     - \-
+     - 55.1%
+     - 27,593 synth
+   * - I05
+     - iter
+     - I03 at high synthesis effort
+     - placement
+     - place
+     - +50.8
+     - 0
+     - +24.2
+     - 0.099
+     - \-
+     - 55.2%, die 97.902 x 168.750 um
+     - 26,431 synth
+   * - I05b
+     - iter
+     - I05 with port buffers on ``scan_in`` and ``scan_en``
+     - placement
+     - place
+     - +17.2
+     - 0
+     - +26.0
+     - 0.099
+     - \-
+     - 55.0%, die 97.902 x 168.750 um
+     - 26,431 synth
+   * - I06
+     - iter
+     - setup repair with 60 ps margin after legalizing, no Vt swap
+     - placement
+     - place
+     - +95.5
+     - 0
+     - +26.9
+     - 0.099
+     - \-
+     - 56.1%, die 97.902 x 168.750 um
+     - 26,431 synth
+   * - I07
+     - iter
+     - new RTL, M5 straps every 1.08 um
+     - placement
+     - place
+     - +93.9
+     - 0
+     - +25.8
+     - 0.099
+     - \-
+     - 56.2%, die 98.010 x 169.020 um
+     - 26,559 synth
+   * - I08
+     - iter
+     - new control unit RTL, same flow
+     - placement
+     - place
+     - +106.1
+     - 0
+     - +22.0
+     - 0.099
+     - \-
+     - 56.4%, die 98.010 x 168.750 um
+     - 26,560 synth
+   * - I09
+     - iter
+     - first clock tree and routing (``LANES`` = 2), grid M5 1.08 / M6 4.32 um,
+       hold margin 5 ps
+     - final
+     - route
+     - +88.7
+     - 0 / 0
+     - +6.1 FF
+     - 0
+     - 0
+     - 9,544 um2 (58%)
+     - 26,560 synth
+   * - I10
+     - iter
+     - ``LANES`` = 1, same flow (grid A)
+     - final
+     - route
+     - +101.2
+     - 0 / 0
+     - +4.9 FF
+     - 0
+     - 0
+     - 7,983 um2, die 90.504 x 155.790 um
+     - 18,248 synth
+   * - I11
+     - iter
+     - grid B, M5 0.72 / M6 2.16 um (rejected)
+     - final
+     - route
+     - +99.0
+     - 0 / 0
+     - +5.3 FF
+     - 8 tracks (M3, M5)
+     - 0
+     - n/r
+     - 18,248 synth
+   * - I12
+     - iter
+     - grid E, M5 0.864 / M6 2.16 um (rejected)
+     - final
+     - route
+     - +106.2
+     - 0 / 0
+     - +6.0 FF
+     - 12 tracks
+     - 0
+     - n/r
+     - 18,248 synth
+   * - I13
+     - iter
+     - grid C, M5 1.08 / M6 2.16 um (kept)
+     - final
+     - route
+     - +113.4
+     - 0 / 0
+     - +6.0 FF
+     - 0
+     - 0
+     - n/r
+     - 18,248 synth
+   * - I14
+     - iter
+     - scan port buffers kept, tree without a fixed root cell
+     - final
+     - route
+     - +80.8
+     - 0 / 0
+     - +5.3 FF
+     - 0
+     - 0
+     - 7,951 um2
+     - 18,248 synth
+   * - I15
+     - iter
+     - hold margin 10 ps (final layout)
+     - final
+     - route
+     - +82.2
+     - 0 / 0
+     - +8.6 FF
+     - 0
+     - 0
+     - 8,030 um2 (57%)
+     - 18,248 synth
+   * - I15
+     - iter
+     - the same layout under sign-off
+     - final
+     - sign-off
+     - +87.3
+     - 0
+     - +8.1 FF
+     - \-
+     - 0
+     - 57.5%, 3,766.9 um2 of cells
+     - 22,778 placed
+   * - I15-ECO
+     - iter
+     - hold ECO on sign-off's parasitics (not kept)
+     - ECO
+     - ECO
+     - n/r
+     - n/r
+     - +10.4 FF
+     - \-
+     - 0
+     - n/r
+     - +726 hold buffers
+   * - T-A
+     - top
+     - L outline on a stand-in netlist of the top, provisional partition view
+       88 x 152 um
+     - placement
+     - place
+     - +0.5
+     - 0
+     - ring_clk -282
+     - not run
+     - \-
+     - S 317.52 um
+     - 7,365
+   * - T-B1
+     - top
+     - top RTL from a trial synthesis, provisional partition view
+     - placement
+     - place
+     - +12.3
+     - 0
+     - +21.8, ring_clk -248
+     - 0
+     - \-
+     - S 317.52 um, rows 9.8% full
+     - 11,881
+   * - T-B2
+     - top
+     - later top RTL
+     - placement
+     - place
+     - -35.9
+     - -516
+     - +21.8, ring_clk -248
+     - n/r
+     - \-
+     - S 317.52 um, rows 9.9% full
+     - 12,005
+   * - T-B3
+     - top
+     - new budgets on the scan ports
+     - placement
+     - place
+     - +39.4
+     - 0
+     - +21.2, ring_clk -251
+     - n/r
+     - \-
+     - S 317.52 um, rows 9.9% full
+     - 11,833
+   * - T-C
+     - top
+     - phase of the bump array on T-B1's floorplan
+     - drop estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - S 317.52 um
+     - \-
+   * - T-D
+     - top
+     - partition view 102.0 x 175.8 um
+     - placement
+     - place
+     - -47.4
+     - -2,524
+     - +16.8, ring_clk -249
+     - n/r
+     - \-
+     - S 365.04 um, rows 7.5% full
+     - 12,283
+   * - T-E1
+     - top
+     - new synthesis of the top (9,551 cells)
+     - placement
+     - place
+     - -95.1
+     - -21,024
+     - +17.6, ring_clk -248
+     - n/r
+     - \-
+     - S 365.04 um, rows 6.9% full
+     - 10,797
+   * - T-E2
+     - top
+     - T-E1 with setup repair at placement
+     - placement
+     - place
+     - +44.1
+     - 0
+     - +17.6, ring_clk -248
+     - n/r
+     - \-
+     - S 365.04 um, rows 7.0% full
+     - 11,069
+   * - T-F
+     - top
+     - partition view 97.9 x 168.8 um
+     - placement
+     - place
+     - +32.4 (-88.7 before repair)
+     - 0 (-6,662)
+     - +17.8, ring_clk -250
+     - 0
+     - \-
+     - S 351.00 um, rows 7.6% full
+     - 10,695
+   * - T-G
+     - top
+     - T-F with the latest RTL (9,385 cells, 89 clock gates)
+     - placement
+     - place
+     - +59.1 (-92.5 before repair)
+     - 0 (-8,662)
+     - +18.2, ring_clk -249
+     - 0
+     - \-
+     - S 351.00 um, rows 7.6% full
+     - 10,908
+   * - T-H1
+     - top
+     - new outline on the ``LANES`` = 1 partition, first trees, default hold
+       repair
+     - clock tree
+     - tree
+     - +35.0
+     - n/r
+     - -210.4 FF
+     - \-
+     - \-
+     - S 325.08 um, channels 10.80 um
+     - 11,531 synth
+   * - T-H2
+     - top
+     - delay cells free for hold repair, buffer share 60%
+     - routed
+     - route
+     - +64.6
+     - n/r
+     - +14.0 FF
+     - 128, 132 / 616, 700
+     - 0
+     - S 325.08 um, channels 10.80 um
+     - 11,531 synth
+   * - T-H3
+     - top
+     - soft blockages over the channels and the gap over the south leg
+     - routed
+     - route
+     - +17.4
+     - n/r
+     - +12.6 FF
+     - 87, 93 / 102, 102
+     - 0
+     - S 325.08 um, channels 10.80 um
+     - 11,531 synth
+   * - T-H4
+     - top
+     - gap over the south leg widened
+     - routed
+     - route
+     - +38.2
+     - n/r
+     - +13.3 FF
+     - 16, 16 / 216, 223
+     - 0
+     - S 329.40 um, channels 10.80 um
+     - 11,531 synth
+   * - T-H5
+     - top
+     - repair's buffering against switching neighbours turned off
+     - routed
+     - route
+     - +36.7
+     - n/r
+     - +10.2 FF
+     - 58, 59 / 114, 115
+     - 0
+     - S 329.40 um, channels 10.80 um
+     - 11,531 synth
+   * - T-H6
+     - top
+     - channels of 44 rows
+     - routed
+     - route
+     - +57.5
+     - n/r
+     - +8.0 FF
+     - 0 / 4, 4
+     - 0
+     - S 329.40 um, channels 11.88 um
+     - 11,531 synth
+   * - T-H7
+     - top
+     - ring node fenced into the inner strip (failed, reverted)
+     - global route, failed
+     - tree
+     - -372.6
+     - n/r
+     - n/r
+     - failed
+     - \-
+     - S 329.40 um, channels 11.88 um
+     - 11,531 synth
+   * - T-H8
+     - top
+     - T-H6 with a soft blockage over the elbow from 6 um west of
+       ``u_iter0``
+     - routed
+     - route
+     - +33.3
+     - n/r
+     - +6.0 FF
+     - 2, 2 / 2, 2
+     - 0
+     - S 329.40 um, channels 11.88 um
+     - 11,531 synth
+   * - T-H9
+     - top
+     - elbow blockage from 16 um west (final layout)
+     - final
+     - route
+     - +45.9
+     - n/r
+     - +10.2 FF
+     - 2, 2 / 2, 2
+     - 0
+     - 58.1%, 2,822 um2 of cells
+     - 19,673 placed
+   * - T-H9
+     - top
+     - the same layout under sign-off
+     - final
+     - sign-off
+     - +51.1
+     - n/r
+     - +9.8 FF
+     - \-
+     - 0
+     - 58.1%
+     - 19,673 placed
+   * - T-H9
+     - both
+     - flat timing of the routed top and partitions
+     - final
+     - flat
+     - +39.5
+     - 0
+     - +4.2 FF
+     - \-
+     - \-
+     - \-
+     - \-
+   * - T-H9-ECO
+     - top
+     - hold ECO on sign-off's parasitics (not kept)
+     - ECO
+     - ECO
+     - +45.7
+     - n/r
+     - +15.6 FF
+     - \-
+     - 0
+     - n/r
+     - +1,396 hold cells
+
+Notes on the columns:
+
+- Hold is at SS with an ideal clock where the source is ``place``, and at the
+  named corner otherwise. The placement rows of the partition read the scan
+  shift paths, which only the tree stage repairs. At the top, ``ring_clk``
+  carries a 300 ps hold uncertainty that only the repair after the tree
+  covers.
+- TNS is setup TNS, or setup / hold where two figures are given. The routed
+  top runs recorded no TNS (n/r), although their setup WNS is positive.
+- Overflow on the partition's placement rows is the placer's final density
+  overflow. On routed partition rows it is global routing's count against
+  the adjusted capacity after its extra rounds. The top's placement runs
+  count a trial global route without the clock nets. The routed top runs
+  give edges and tracks over the adjusted capacity, at the first global
+  route and after the repairs on global routes.
+- Area is the partition's utilisation (cells, taps and macros over the core,
+  as sign-off counts it) or the design area without fillers. For the top, S is
+  the side of the L, and rows full is the share of the top's rows that its
+  own cells fill.
+- Cells are the synthesized count (synth) or the placed count (placed). The
+  top's runs T-A to T-G give the count after placement.
+- A dash means the stage was not reached or the figure does not apply, and
+  n/r means not recorded.
+
+Records
+-------
+
+- `Partition synthesis and size <srad_iter_synthesis.rst>`_ (I01 to I05b, and
+  the choice of ``LANES``)
+- `Partition placement <srad_iter_placement.rst>`_ (I05b to I08)
+- `Partition clock tree and hold <srad_iter_clock_tree.rst>`_ (I09, I10,
+  I14, I15)
+- `Partition power grid <srad_iter_power_grid.rst>`_ (I07, I10 to I13, I15)
+- `Partition routing and sign-off <srad_iter_routing_signoff.rst>`_ (I13 to
+  I15, I15-ECO)
+- `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
+- `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
+  T-H7, T-H9)
+- `Top routing and sign-off <srad_top_routing.rst>`_ (T-H2 to T-H9,
+  T-H9-ECO)
