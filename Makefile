@@ -173,5 +173,25 @@ clean-srad_iter:
 # The top level's flow
 -include flow/srad_top.mk
 
-.PHONY: ci
-ci: $(CI_TARGETS)
+# Function checks of the sign-off on both levels. Each run gets its own
+# folder, since a run empties the one it writes.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?= 8
+
+ci-function:
+	signoff run signoff/srad_top.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_srad_top
+	signoff run signoff/srad_iter.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_srad_iter
+
+# CI: function checks, the partition through placement with its own checks
+# and equivalence, early sign-off of both levels, and the top's floorplan check
+CI_TARGETS += srad_top-early srad_top-check
+
+.PHONY: ci ci-function signoff
+ci: ci-function $(CI_TARGETS)
+
+# Whole sign-off: every level rebuilt to GDS, the command run on the
+# partition and then the top, and the project's own checks
+signoff: srad_iter srad_top
+	signoff run signoff/srad_iter.toml -j $(SIGNOFF_JOBS) --out build/signoff/srad_iter
+	signoff run signoff/srad_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/srad_top
+	$(MAKE) checks

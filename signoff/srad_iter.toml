@@ -1,0 +1,61 @@
+include = "signoff/srad_iter.limits.toml"
+design = "designs/srad_iter.json"
+
+[files]
+synth = "build/srad_iter/synth/srad_iter.v"
+def = "build/srad_iter/final.def"
+gds = "build/srad_iter/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srad_iter.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srad_iter.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Port budgets: each side of a partition link gets 370 ps of the 970 ps
+# left after uncertainty, the channel's clamp and wire take the other 230 ps
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.05, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.05, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.05, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"

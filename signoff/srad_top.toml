@@ -1,0 +1,122 @@
+include = "signoff/srad_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/srad_top/synth/srad_top.v"
+def = "build/srad_top/final.def"
+gds = "build/srad_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srad_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srad_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "srad_iter"
+lef = "build/srad_iter/views/srad_iter.lef"
+gds = "build/srad_iter/final.gds"
+lib = { slow = "build/srad_iter/views/srad_iter_SS.lib", typical = "build/srad_iter/views/srad_iter_TT.lib", fast = "build/srad_iter/views/srad_iter_FF.lib" }
+
+# Shift mode holds the locked functional budgets on the stream and ring ports
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+
+# Scan ports are quiet in functional mode and shift at 100 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "pm_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "pm_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_pwr_req", "pm_rail_good"]
+reason = "the power controller's handshake is asynchronous and passes srad_sync in the sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.commit_req", "u_cfg_sync.commit_ack", "u_cfg_sync.status_req", "u_cfg_sync.status_ack"]
+reason = "the commit and status handshakes between ring_clk and clk are four-phase and pass srad_sync on each side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.hold_set", "u_cfg_sync.hold_scale_meas", "u_cfg_sync.hold_volumes", "u_cfg_sync.hold_frame_error", "u_cfg_sync.hold_abandoned"]
+reason = "held configuration and status words, stable from before their handshake's request until after its acknowledge, taken only under the synchronised request"
