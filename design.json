@@ -76,7 +76,8 @@
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=reset_both +seed=3",
-      "+test=single"
+      "+test=single",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,7 +3,7 @@ Gutteron-SRAD interface
 
 This page gives what you see at the ports and registers of ``srad_top`` and
 of the partition ``srad_iter``. Formats of voxels, beats and the arithmetic
-are in the specification (``specification.rst``).
+are in the specification (Gutteron-SRAD specification).
 
 Top ports
 ---------
@@ -128,7 +128,8 @@ All ``clk`` ports are sampled on the rising edge. The sizing parameter
      - out
      - 1
      - ``clk``
-     - partitions are powered and released (1) or isolated and off (0)
+     - partitions are powered and released (1) or isolated and off (0).
+       1 while ``test_mode`` is 1.
    * - ``test_mode``
      - in
      - 1
@@ -149,7 +150,80 @@ All ``clk`` ports are sampled on the rising edge. The sizing parameter
      - out
      - 37
      - ``clk``, ``ring_clk``
-     - as ``scan_in``
+     - as ``scan_in``, 0 while ``scan_en`` is 0
+
+Stream ports
+~~~~~~~~~~~~
+
+A beat moves at a rising ``clk`` edge where ``tvalid`` and ``tready`` are both
+1. ``s_axis_tready`` is a register in front of a two-entry input slice. It is
+1 only while the partitions are ON and the slice has room for another beat,
+so it may fall while ``s_axis_tvalid`` is 0 or 1.
+
+A ``tuser`` beat that arrives while a volume is open is accepted into the
+slice and waits there while the open volume is padded with zero beats (see
+the specification, section "Framing"). The port can take one more beat behind
+it, and then holds ``s_axis_tready`` at 0 until the padding is done and the
+``tuser`` beat has opened the next volume.
+
+A presented ``m_axis`` beat stays unchanged until it is taken.
+``m_axis_tvalid`` is 0 while the partitions are not ON, except for a beat
+presented before power-down, which stays until taken. No new beat is
+presented from the edge at which the sequencer leaves ON.
+
+Ports during resets, power-down and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The columns for the resets and for power-down hold with ``test_mode`` at 0.
+"As before" means that the condition does not change the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``rst_n`` low
+     - ``ring_rst_n`` low
+     - partitions not ON
+     - ``test_mode`` = 1
+   * - ``s_axis_tready``
+     - 0 from the first edge
+     - as before
+     - 0
+     - follows its flip-flop, which is on a scan chain
+   * - ``m_axis_tvalid``
+     - 0 from the first edge
+     - as before
+     - 0, but for a beat presented before power-down, which stays until
+       taken
+     - follows its flip-flop
+   * - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tuser``
+     - 0 from the second edge
+     - as before
+     - held with a presented beat
+     - follow their flip-flops
+   * - ``ring_out_valid``, ``ring_out_data``
+     - the node keeps forwarding and serving
+     - 0
+     - as before
+     - follow their flip-flops
+   * - ``pm_rail_en``
+     - 0
+     - as before
+     - as the sequencer's state table
+     - 1
+   * - ``pm_pwr_ack``
+     - 0
+     - as before
+     - as the sequencer's state table
+     - 1
+   * - ``scan_out``
+     - 0
+     - 0
+     - 0
+     - the chains while ``scan_en`` is 1, else 0
+
+The reset lengths and what each reset clears are in the specification
+(section "Resets").
 
 Partition ports
 ---------------
@@ -235,12 +309,39 @@ link ports carry ``LANES`` voxels a beat. A row of 32 voxels takes
      - 8
      - scan chain outputs
 
-A beat may be presented at any time; ``in_ready`` may fall while ``in_valid``
-is 0 or 1. ``out_valid`` never falls and ``out_voxels`` and the flags never
-change while ``out_valid`` is 1 and ``out_ready`` is 0. The receiver's skid
-buffer holds two beats, so the sender may see ``out_ready`` two cycles late:
-the link's flow control tolerates one register on ``ready`` and one on data
-between the partitions, and no more.
+Partition link
+~~~~~~~~~~~~~~
+
+A beat moves at a rising ``clk`` edge where valid and ready are both 1, and a
+beat may be presented at any time. The sender keeps these rules, and the
+receiver relies on them:
+
+- ``out_valid`` never falls while ``out_ready`` is 0, and ``out_voxels``,
+  ``out_first`` and ``out_last`` do not change while ``out_valid`` is 1 and
+  ``out_ready`` is 0.
+- The header ports (``out_planes``, ``out_step``, ``out_k1``, ``out_k2``) are
+  valid with a beat that has ``out_first`` = 1 and do not change while it is
+  held. They may change while a beat with ``out_first`` = 0 is held, because
+  a partition loads the next volume's header when that volume's first beat
+  enters its output buffer.
+- ``in_ready`` is a register. The receiver holds up to three beats, an input
+  register and a skid buffer of two, and lowers ``in_ready`` once two are
+  held. ``in_ready`` may therefore fall while ``in_valid`` is 0 or 1, and a
+  beat accepted in the cycle in which it falls still has room.
+
+The partitions are joined directly, through the clamps in the top, so a beat
+goes from the sender's output register to the receiver's input register in
+one cycle. A register stage between two partitions must be a full register
+slice that keeps the valid/ready rule on both sides. A register on valid and
+data alone, or on ready alone, would lose or repeat beats.
+
+A partition frames the stream by its own counts: ``ceil(32/LANES)`` beats a
+row, 32 rows a plane and ``in_planes + 1`` planes a volume, with
+``in_planes`` taken from the header of the volume's first beat. ``in_first``
+marks the beat whose header is taken. Otherwise ``in_first`` and ``in_last``
+are only checked against the counts, by assertions, so the sender must
+deliver exactly the counted beats. The top's input staging always does,
+because it pads a volume that is cut short.
 
 Register ring
 -------------
@@ -275,6 +376,12 @@ value; either way it sets ``DONE``. A header with ``HOPS`` > 0 and
 every word that is not part of a request pass unchanged. A write to a
 read-only or unused address, and a read of an unused one (which returns 0),
 still set ``DONE``.
+
+The node decides when the header arrives and serves the request with the
+word that follows in the next ``ring_clk`` cycle. A header that is not
+followed at once by its data word (``ring_in_valid`` 0 in the next cycle)
+serves nothing, although it has already left with ``DONE`` set, and the next
+valid word is taken for a header.
 
 Registers
 ~~~~~~~~~
@@ -380,3 +487,33 @@ values on ``rst_n``.
      - 0
      - r
      - volumes fully output since ``rst_n``, modulo 65536
+
+An event that arrives in the same ``ring_clk`` cycle as the write of 1 that
+clears its ``STATUS`` bit leaves the bit set. ``SCALE_MEAS``, ``VOLUMES``,
+``FRAME_ERR`` and ``ABANDONED`` are refreshed from the ``clk`` domain every six
+``ring_clk`` cycles, so they show an event one or two refreshes after it
+happens.
+
+Commit
+~~~~~~
+
+Writing 1 to ``CTRL.COMMIT`` starts a commit. When no commit is in flight,
+the hold register takes the shadow set two ``ring_clk`` cycles after the data
+word of that write, so every write served before it is committed, the
+``FIXED_SCALE`` bit of the same write included, and a write in the next
+request is not. The set reaches
+the ``clk`` domain about four ``ring_clk`` cycles after the data word. A read
+of ``STATUS`` in any later request sees ``COMMIT_BUSY`` = 1 until the commit
+has completed, about ten ``ring_clk`` cycles after the data word.
+
+A ``COMMIT`` written while one is in flight is kept and starts when that one
+completes, with the shadow set as it is then. Any number of ``COMMIT`` writes
+during one commit give one further commit.
+
+The ``clk`` domain takes the snapshot that a volume uses when the volume's
+``tuser`` beat opens it, within a few ``clk`` cycles of the beat's handshake,
+so a commit written after that handshake applies to the next volume. The
+exception is a ``tuser`` beat that cuts a volume short. It opens its volume
+only after the padding, and a commit that lands meanwhile applies to it.
+What the resets do to a commit in flight is in the specification (section
+"Resets").

@@ -10,13 +10,17 @@ AXI4-Stream port. It is built on ASAP7 for 1.0 GHz at the slow corner (SS,
 
 The engine is a chain of four identical iteration partitions (``srad_iter``,
 instances ``u_iter0`` to ``u_iter3``) on the switched supply ``VDD_SRAD``,
-inside an always-on top (``srad_top``) on ``VDD_AO``. The top stages the
-streams, measures the speckle scale of each volume, holds the configuration
-behind a register-ring node and sequences the partitions' supply.
+inside an always-on top (``srad_top``) on ``VDD_AO``. Each partition runs one
+iteration and passes its result to the next. The top stages the two streams,
+measures the speckle scale of each volume, holds the configuration behind a
+register-ring node on its own clock and sequences the partitions' supply with
+the SoC power controller. The SoC switches ``VDD_SRAD`` off whenever 4D
+imaging is idle, and the partitions retain nothing.
 
-Port and register tables are in the interface description (``interface.rst``).
-This page gives the function, the formats, the pipelines, the floorplan, the
-clocking and the budgets.
+The die is an L that wraps the SoC's receive beamformer. The partitions run
+along its outer edges in data-flow order, and the top fills the strips and
+channels between them. You find the ports, the partition link and the
+registers in the interface description (Gutteron-SRAD interface).
 
 Volumes and streams
 -------------------
@@ -31,8 +35,8 @@ intensity. A stream beat carries four voxels of one row in 16-bit slots:
    * - item
      - rule
    * - slot ``i`` of a beat
-     - ``tdata[16*i+11:16*i]``; input bits ``[16*i+15:16*i+12]`` are ignored,
-       output bits there are 0
+     - ``tdata[16*i+11:16*i]``. Input bits ``[16*i+15:16*i+12]`` are ignored,
+       output bits there are 0.
    * - beat ``b`` of a plane (0 to 255)
      - row ``y = b / 8``, voxels ``x = 4*(b % 8) + i``
    * - ``tlast``
@@ -48,8 +52,8 @@ Diffusion iteration
 
 Every partition runs one iteration ``I -> I'`` on the whole volume in two
 passes. Neighbours outside the volume are replaced by the nearest voxel inside
-it (face replication): coordinates are clamped to ``0..31`` in ``x`` and ``y``
-and to ``0..N-1`` in ``z``.
+it (face replication), that is, coordinates are clamped to ``0..31`` in ``x``
+and ``y`` and to ``0..N-1`` in ``z``.
 
 Pass 1: conductance
 ~~~~~~~~~~~~~~~~~~~
@@ -141,7 +145,7 @@ above):
      - 12 bits
 
 ``lambda`` is the 8-bit time step (``STEP`` register, value ``lambda/256``).
-The explicit scheme is stable for ``lambda`` up to 42 (1/6); larger values
+The explicit scheme is stable for ``lambda`` up to 42 (1/6). Larger values
 are accepted and computed as written. ``>>>`` is an arithmetic shift, so the
 rounding is to the nearest value, halves upwards.
 
@@ -159,13 +163,13 @@ of their squares:
    * - quantity
      - definition
    * - measured scale ``sm``
-     - ``min(65535, floor(32768 * (n*S2 - S1*S1) / (S1*S1)))`` (U1.15);
-       when ``S1 = 0`` or ``n = 0`` the previous scale is kept
+     - ``min(65535, floor(32768 * (n*S2 - S1*S1) / (S1*S1)))`` (U1.15).
+       When ``S1 = 0`` or ``n = 0`` the previous scale is kept.
    * - base scale ``s`` of a volume
      - ``SCALE_INIT`` of the volume's own snapshot when ``CTRL.FIXED_SCALE``
        is 1, and until a volume accepted whole since ``rst_n`` has been
-       measured; otherwise ``sm`` of the last volume that was accepted whole
-       before this volume's first beat
+       measured. Otherwise ``sm`` of the last volume that was accepted whole
+       before this volume's first beat.
    * - iteration ``i`` scale ``s_i``
      - ``min(65535, (s * SCHED_i) >> 7)``, ``SCHED_i`` being U1.7
    * - ``K2_i``
@@ -177,17 +181,30 @@ A volume is accepted whole when its last input beat is accepted, and every
 such volume is measured, whatever ``CTRL.FIXED_SCALE``. Its measured scale
 stands even if a power-down later discards its output. A volume that is
 abandoned before its last input beat, or cut short, leaves the measured scale
-unchanged. A box whose first bound lies beyond its last is empty.
-The statistics, the scale and the configuration are kept while ``VDD_SRAD`` is
+unchanged. A box whose first bound lies beyond its last is empty. The
+statistics, the scale and the configuration are kept while ``VDD_SRAD`` is
 off, so the first volume after power-up uses the scale measured before
 power-down. ``rst_n`` clears the measured scale.
+
+Configuration
+-------------
+
+The configuration registers are written over the register ring on
+``ring_clk`` into a shadow set. Writing 1 to ``CTRL.COMMIT`` copies the shadow
+set into a hold register and hands it to the ``clk`` domain by a four-phase
+synchronised handshake. The ``clk`` domain keeps the last committed set. When
+a ``tuser`` beat opens a volume, the input port takes a snapshot of the
+committed set, and the snapshot travels with the volume through staging.
+Framing, the region box, the schedule and the header all use it, so a commit
+never splits a volume. How commits meet one another and the ``tuser`` beat is
+given in the interface description (section "Commit"), and how they meet the
+resets in "Resets" below.
 
 Framing
 -------
 
-The input port counts beats against the snapshot that it took at the volume's
-``tuser`` beat. The counts decide the structure, and ``tlast`` is only
-checked:
+The input port counts beats against the snapshot of the open volume. The
+counts decide the structure, and ``tlast`` is only checked:
 
 .. list-table::
    :header-rows: 1
@@ -201,30 +218,765 @@ checked:
    * - ``tlast`` missing on beat 255 or present elsewhere
      - beat used as counted, ``STATUS.FRAME_ERR`` set
    * - ``tuser`` beat while a volume is open (volume cut short)
-     - not accepted; the open volume is completed with zero beats up to its
-       plane count, ``STATUS.FRAME_ERR`` is set, and the ``tuser`` beat is
-       accepted afterwards as the start of the next volume
+     - The open volume is completed with zero beats up to its plane count
+       and ``STATUS.FRAME_ERR`` is set. The ``tuser`` beat waits in the input
+       port meanwhile, then opens the next volume.
 
 A volume completed with zero beats is processed and output like any other,
-and does not update the measured scale.
+and does not update the measured scale. The interface description (section
+"Stream ports") gives what the handshake does while a ``tuser`` beat waits.
 
-Configuration
--------------
+Sizing
+------
 
-The configuration registers are written over the register ring on
-``ring_clk`` into a shadow set. Writing 1 to ``CTRL.COMMIT`` copies the shadow
-set into a hold register and hands it to the ``clk`` domain by a four-phase
-synchronised handshake. The ``clk`` domain keeps the last committed set, and
-takes a snapshot of it at every ``tuser`` beat that it accepts. The snapshot
-travels with the volume through staging: framing, the region box, the
-schedule and the header all use it, so a commit never splits a volume.
+``LANES``, the number of voxels a partition takes per cycle, sets the size
+of the engine. The specification accepts 1 to 3 and scales the throughput
+with it. A plane takes ``32*ceil(32/LANES)`` cycles plus at most 64 stall
+cycles, so the sustained rate is ``LANES`` voxels per cycle less the stalls.
+The value was chosen at the first synthesis of the partition as the one that
+comes nearest the estimate of 22,000 cells, with no function added or
+removed. The counts come from the project's synthesis (slow corner, LVT and
+SLVT, clock gating, registers kept), as recorded in the run record
+"Partition synthesis and size" (section "Choice of LANES"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - flip-flops
+     - clock gates
+     - SLVT
+     - distance from 22,000
+   * - 1
+     - 18,248
+     - 5,712
+     - 230
+     - 8.2%
+     - 3,752
+   * - 2
+     - 26,560
+     - 7,095
+     - 293
+     - 9.5%
+     - 4,560
+   * - 3
+     - 35,559
+     - 8,618
+     - 355
+     - 10.8%
+     - 13,559
+
+``LANES`` is therefore 1, set in ``srad_pkg``. The four partitions and the
+top then hold 4 x 22,778 + 19,673 = 110,785 placed cells (runs I15 and T-H9),
+near the planned 100,000 placed instances. The engine sustains about one
+voxel per cycle, and the same RTL sustains about two at ``LANES`` = 2 (see
+"Plane time and stall budget").
+
+Partition
+---------
+
+A partition runs one diffusion iteration on a stream of planes. Its input link
+writes each plane into one of five intensity macros. A step then reads the
+planes around plane ``a`` and plane ``b = a - 1`` once, row by row, and feeds
+two windows from the same reads. Pass 1 computes the conductance of plane
+``a``, and pass 2 updates plane ``b`` with it. Pass 2 takes the conductance of
+plane ``a`` straight from pass 1 as its upper neighbour ``cU``, and the
+conductances of plane ``b`` from a two-macro conductance ring, where pass 1
+left them one step earlier. The output link sends plane ``b`` on.
+
+``LANES`` voxels move per cycle, and a row takes ``R = ceil(32/LANES)`` beats.
+Lane ``l`` of beat ``k`` holds voxel ``x = k*LANES + l``, and a lane past
+``x = 31`` carries 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ``srad_link_rx``
+     - input register, skid buffer of two beats, header register
+   * - ``srad_iter_ctrl``
+     - link position counters, plane tags, step sequencer, release,
+       parameter sets
+   * - ``srad_plane_ring``
+     - five ``srad_sram_256x64``, word gather, read stage, rotation and lane
+       select
+   * - ``srad_window``
+     - line buffers and windows of both passes, pass 2 delay
+   * - ``srad_cv``, ``srad_div``
+     - pass 1, one of each per lane
+   * - ``srad_cond_ring``
+     - two ``srad_sram_256x32``, row 0 capture, line buffer of row ``y``
+   * - ``srad_update``
+     - pass 2, one per lane
+   * - ``srad_link_tx``
+     - output register and skid entry, pipeline enable, output header
+
+Link receiver
+~~~~~~~~~~~~~
+
+A beat is accepted when ``in_valid`` and ``in_ready`` are both 1, and goes
+into the input register. From there it is written into the plane ring in the
+next cycle, or waits in the skid buffer when the ring has no free macro. The
+receiver holds at most three beats. ``in_ready`` is a register and falls once
+two beats are held, so a beat accepted in the cycle in which it falls still
+has room. The header is captured with every accepted beat that has
+``in_first`` set. A partition holds one first beat at a time, because volumes
+are at least ``32*R`` beats apart.
+
+The partition frames the stream by its own beat and plane counts, as the
+interface description says (section "Partition link").
+
+Plane ring
+~~~~~~~~~~
+
+Planes are numbered in stream order, and plane ``p`` is written into slot
+``p mod 5``. The link starts a plane only when fewer than five planes are
+held, that is when the plane five places back has been released. A word of a
+macro holds the voxels ``4w`` to ``4w+3`` of row ``y`` in 16-bit slots, at
+address ``8*y + w``. The link gathers ``LANES`` voxels a beat into words
+and writes a word once its slot 3 is filled.
+
+A step uses four roles, each mapped onto the slot of its plane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - plane
+     - slot
+     - read for
+   * - C1
+     - ``a``
+     - ``slot(a)``
+     - pass 1 centre, pass 2 upper neighbour
+   * - U1
+     - ``a + 1``
+     - ``slot(a) + 1``
+     - pass 1 upper neighbour
+   * - C2
+     - ``b``
+     - ``slot(a) - 1``
+     - pass 2 centre, pass 1 lower neighbour
+   * - D2
+     - ``b - 1``
+     - ``slot(a) - 2``
+     - pass 2 lower neighbour
+
+Slots count modulo 5. A role is not read where its plane lies beyond a face
+of the volume, and its window input takes the centre value instead. A step
+fetches 33 rows of ``R`` beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fetch row
+     - C1 and C2
+     - U1 and D2
+     - window row
+   * - 0
+     - row 0
+     - none
+     - none
+   * - 1 to 31
+     - row ``r``
+     - row ``r - 1``
+     - ``r - 1``
+   * - 32
+     - none
+     - row 31
+     - 31
+
+Each macro is read once per word step, by the first beat that touches the
+word. The word stays in a word register of its role for the later beats of
+the word, and at ``LANES`` = 3 a beat takes its first voxel from that register
+and the others from the new word. The macro output goes through the rotation
+mux and the lane select into the fetched-beat register in the cycle after the
+read. While the pipeline stands, the read of the held beat is repeated,
+because a macro output is undefined after a cycle without an access. The link
+writes only into a macro that no role reads.
+
+Release
+^^^^^^^
+
+Plane ``b - 1`` is the lower neighbour of pass 2 until pass 2 has finished
+plane ``b``. When a step with pass 2 ends, the planes before ``b`` are
+released, and ``b`` itself when it is the last plane of its volume. The
+release takes effect in the cycle after the last read of the step has left
+the read stage, which is three cycles after that read was issued.
+
+Step start
+^^^^^^^^^^
+
+A plane is readable when it is complete and one row of the next plane has
+been written, or when it is complete and the last plane of its volume. Pass 2
+owes plane ``b`` after pass 1 has done it. When a step ends, the next one is
+chosen in one decision cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass 2 owes ``b``
+     - ``b`` is the last plane of its volume
+     - plane ``a`` readable
+     - next step
+   * - yes
+     - no
+     - yes
+     - both passes
+   * - yes
+     - yes
+     - yes
+     - both passes, with the bounded wait at the gate
+   * - yes
+     - yes
+     - no
+     - pass 2 alone on ``b``
+   * - no
+     -
+     - yes
+     - pass 1 alone on ``a``
+
+Otherwise the sequencer waits. A step with pass 1 fetches row 0 and then
+waits at the gate before row 1, which is where U1 is first read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - plane ``a`` in its volume
+     - the gate opens when
+   * - below plane ``N - 2``
+     - ``a + 1`` is complete and row 0 of ``a + 2`` is written
+   * - plane ``N - 2``
+     - ``a + 1`` is complete and ``R + 3`` enabled cycles have passed since
+       the step started
+   * - plane ``N - 1``
+     - ``R + 3`` enabled cycles have passed since the step started
+
+At planes ``N - 2`` and ``N - 1`` the upper face replicates, so no row of the
+next volume is needed. The fixed time makes these planes take as long as the
+others. Without it they would run 5 cycles short, and the next plane would
+wait for both of those cycles, because the partition upstream keeps its own
+pace. A fixed time also means that the end of the input stream cannot hold
+these planes up.
+
+Bounded wait
+^^^^^^^^^^^^
+
+When ``b`` is the last plane of its volume, pass 2 on ``b`` needs nothing from
+plane ``a``. Waiting for ``a`` without a bound would deadlock a source that
+sends plane 0 of the next volume and then waits for the output of the
+current one. The gate of such a step therefore gives up after ``R + 24``
+enabled cycles. Pass 1 is then dropped from the step, pass 2 finishes ``b``
+alone, and pass 1 starts ``a`` in a step of its own. When plane ``a`` is not
+readable at the decision, pass 2 runs alone at once. The gate normally opens
+5 cycles after row 0, so the bound is reached only when the next volume has
+stopped coming.
+
+Windows and line buffers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pass has a line buffer of ``2R`` entries of ``LANES`` voxels, which
+shifts on every fetched beat of its centre plane. When beat ``k`` of row
+``y + 1`` arrives, row ``y`` at beat ``k`` sits at entry ``R - 1`` and row
+``y - 1`` at entry ``2R - 1``. The west and east neighbours of the outer lanes
+come from entries ``R`` and ``R - 2``. Pass 1 takes its lower neighbour from a
+buffer of ``R`` entries of plane ``b``, and pass 2 takes its upper neighbour
+from entry ``R - 1`` of the pass 1 buffer. The window registers replicate the
+faces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - replaced by the centre when
+   * - west
+     - ``x = 0``
+   * - east
+     - ``x = 31``
+   * - north
+     - ``y = 0``
+   * - south
+     - ``y = 31``
+   * - down
+     - the plane is plane 0 of its volume
+   * - up
+     - the plane is plane ``N - 1`` of its volume
+
+Datapath pipelines
+~~~~~~~~~~~~~~~~~~
+
+Every lane holds one ``srad_cv``, one ``srad_div`` and one ``srad_update``.
+Each is a pipeline of fixed latency that takes a voxel every cycle. Its
+registers load when ``en`` is 1 and hold when ``en`` is 0, so you stall a unit
+by lowering ``en``, and synthesis turns ``en`` into clock gates. ``in_valid``
+travels with the data and leaves as ``out_valid`` after exactly as many
+enabled cycles as the latency. Only the valid bits are reset, so the data
+outputs are defined only while ``out_valid`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - latency in enabled cycles
+     - constant in ``srad_pkg``
+   * - ``srad_cv``
+     - 3
+     - ``CV_LATENCY``
+   * - ``srad_div``
+     - 5
+     - ``DIV_LATENCY``
+   * - ``srad_update``
+     - 3
+     - ``UPDATE_LATENCY``
+
+No unit registers its inputs. The first stage computes straight from the
+ports, and every port, ``k1``, ``k2`` and ``step`` included, is sampled once,
+at the edge that takes the voxel in. Every input is therefore driven from a
+register of the window or the parameter sets, and the output register of
+``srad_cv`` drives ``nt`` and ``dt`` of ``srad_div`` directly.
+
+A stage holds one tree of partial products that ends in one carry-propagate
+adder, or two chained 37-bit subtractions. The longest stages are the squares
+of ``srad_cv``, the products of ``srad_div`` that start from its ports, and
+the divergence of ``srad_update``. After placement the worst paths of the
+partition are the squares of ``srad_cv`` (runs I06 to I08, run record
+"Partition placement").
+
+Coefficient of variation (``srad_cv``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - computes
+     - registers (bits)
+   * - 1
+     - the six differences ``d_k``, ``S``, and ``L`` in an adder tree of its
+       own
+     - ``d_k`` 6 x 13, ``S`` 15, ``L`` 16 (109)
+   * - 2
+     - ``G2`` as one tree of the six squares, ``L*L`` and ``D = S*S``
+     - ``G2`` 27, ``L*L`` 30, ``D`` 30 (87)
+   * - 3
+     - ``18*G2 - L*L``, ``sh`` from the leading one of ``D``, both shifted,
+       ``Nt`` saturated
+     - ``nt`` 20, ``dt`` 12 (32)
+
+Note that the clamp of ``Nq`` at zero never acts. ``L`` is the sum of the six
+differences, so ``L*L`` is at most ``6*G2`` and ``Nq`` is at least
+``12*G2``. The unit leaves the clamp out, and no test input can give a
+negative ``Nq``.
+
+Conductance divider (``srad_div``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The quotient saturates exactly when ``num >= 256*den``, that is when
+``A = K1*Dt`` is at least ``den``. This test also covers ``den = 0``.
+Otherwise ``A < den``, and the eight quotient bits come from restoring
+division of ``256*A`` by ``den``, two bits a stage. Each step doubles the
+remainder and subtracts ``den`` where it fits. The remainder stays below
+``den``, so 36 bits hold it and bit 36 of each trial difference is its sign.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - computes
+     - registers (bits)
+   * - 1
+     - ``A = K1*Dt`` and ``den = Nt*2**15 + K2*Dt``, one product tree each
+     - ``A`` 30, ``den`` 36 (66)
+   * - 2
+     - saturation test, quotient bits 7 and 6
+     - flag 1, quotient 2, remainder 36, ``den`` 36 (75)
+   * - 3
+     - quotient bits 5 and 4
+     - flag 1, quotient 4, remainder 36, ``den`` 36 (77)
+   * - 4
+     - quotient bits 3 and 2
+     - flag 1, quotient 6, remainder 36, ``den`` 36 (79)
+   * - 5
+     - quotient bits 1 and 0, 255 on saturation
+     - ``conductance`` 8
+
+Divergence update (``srad_update``)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The three terms that share ``cC`` are summed first, as
+``cC*(d_W + d_N + d_D)``, which equals the six products exactly. The centre
+voxel enters the product sum at bit 16 and the rounding half at bit 15, so
+``(P + I*2**16 + 2**15) >>> 16`` gives ``I + ((P + 2**15) >>> 16)`` with a
+single carry-propagate adder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - computes
+     - registers (bits)
+   * - 1
+     - ``d_E``, ``d_S``, ``d_U`` and ``d_W + d_N + d_D``
+     - differences 3 x 13 + 15, ``I`` 12, conductances 4 x 8,
+       ``lambda`` 8 (106)
+   * - 2
+     - ``V``
+     - ``V`` 24, ``I`` 12, ``lambda`` 8 (44)
+   * - 3
+     - ``lambda*V + I*2**16 + 2**15``, arithmetic shift by 16, clamp to
+       0 to 4095
+     - ``result`` 12
+
+Pass alignment
+~~~~~~~~~~~~~~
+
+The conductance of a voxel leaves ``srad_div`` ``L1 = CV_LATENCY +
+DIV_LATENCY`` enabled cycles after its pass 1 window. Pass 2 therefore works
+on the fetched beats of its centre plane, its lower plane and the upper values
+from the pass 1 buffer, delayed by ``DELAY = max(L1 + 1, 3)`` enabled cycles,
+and builds its own window from them. ``cU`` is the divider output held in one
+register, taken in the same edge as the pass 2 window. At least three stages
+are needed, so that the conductance reads can be issued ahead of the window.
+With the current units ``L1`` is 8 and ``DELAY`` is 9.
+
+Conductance ring
+~~~~~~~~~~~~~~~~
+
+Pass 1 writes the conductances of each of its planes into the two
+``srad_sram_256x32`` macros in turn, four to a word. Pass 2 reads the macro of
+plane ``b`` once per word step for row ``y + 1``, which gives ``cS`` and then
+enters a line buffer of 32 x 8 bits that gives ``cC`` and ``cE`` of row ``y``.
+Row 0 of a plane is not read. Pass 1 leaves it in a capture buffer of
+32 x 8 bits as it computes it, and the capture shifts into the line buffer
+while the next step fetches row 0. A read of row 0 at that time would meet
+the last writes of row 31 into the same macro. At plane ``N - 1`` of a volume
+``cU`` is ``cC``.
+
+Parameter sets
+~~~~~~~~~~~~~~
+
+The partition holds four parameter sets, one for each volume between the link
+and the output. The link takes a set when it writes the first beat of a
+volume, and holds that beat while all four are in use. Each slot is tagged
+with the set of its volume and with whether its plane is the first or the
+last one. Pass 1 loads ``K1`` and ``K2`` of entry 0 when the first beat of
+plane 0 reaches the divider, and pass 2 loads the time step when the first
+window beat of plane 0 enters the update. The output header is loaded when
+the first beat of a volume enters the output buffer, which frees the set.
+``out_k1`` and ``out_k2`` carry entries 1 to 3 of the input header in
+entries 0 to 2, and 0 in entry 3.
+
+Output and pipeline enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output link has an output register and one skid entry. The pipeline
+enable ``en`` is a register and falls when both will hold a beat, so a beat
+pushed under the old enable still finds room. Every pipeline register of the
+partition advances with ``en``. The gap between two planes moves through the
+pipeline while the next partition is not ready, and the fetch of the next
+plane starts while the last beats of the previous one are still on their way
+out.
+
+Plane time and stall budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In steady state a step takes ``33R + 6`` cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - rows 0 to 32
+     - ``33R``
+   * - decision between steps
+     - 1
+   * - first beat of the new plane taken after row 0 has started
+     - 2
+   * - last word of its row 0 written, row counted, gate registered
+     - 3
+
+The first line of the new plane is transferred while row 0 is fetched, so the
+gate wait does not depend on ``R``. A simulation of four partitions in a
+chain, with the source always ready and the output never stalled, measured
+exactly these times (run record "Partition synthesis and size", section
+"Choice of LANES"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``R``
+     - ``1024/LANES``
+     - plane time
+     - stall cycles
+     - voxels a cycle
+   * - 1
+     - 32
+     - 1024
+     - 1062
+     - 38
+     - 0.965
+   * - 2
+     - 16
+     - 512
+     - 534
+     - 22
+     - 1.919
+   * - 3
+     - 11
+     - 341.3
+     - 369
+     - 27.7
+     - 2.777
+
+The stall cycles stay below the limit of 64 at every ``LANES``. At
+``LANES`` = 3 the row of 11 beats carries one empty lane, which accounts for
+10.7 of the stall cycles.
+
+Top
+---
+
+The top takes the input stream into a double-buffered input staging,
+measures each volume's speckle scale on the way in, hands the staged planes
+with their header to ``u_iter0``, collects the result of ``u_iter3`` in a
+double-buffered output staging and presents it on ``m_axis``. It also holds
+the register-ring node on ``ring_clk``, the crossings between the two
+clocks, the power sequencer and the clamps on every partition output. The
+four partitions take the same ``LANES`` as the top, with no parameter
+override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``srad_axis_in``
+     - two-entry input slice with a registered ``s_axis_tready``, framing,
+       configuration snapshot when a ``tuser`` beat opens a volume
+   * - ``srad_stage_in``
+     - two ``srad_sram_256x64`` written and read by plane in turn, the
+       snapshot and base scale of each staged first plane, link sender to
+       ``u_iter0``
+   * - ``srad_stats``
+     - sums over the region box, measured scale
+   * - ``srad_sched``
+     - ``K1`` and ``K2`` of the four iterations, which drive the header of
+       ``u_iter0``
+   * - ``srad_stage_out``
+     - two ``srad_sram_256x64`` written and read by plane in turn
+   * - ``srad_axis_out``
+     - two-entry output slice, ``VOLUMES`` count and volumes in flight
+   * - ``srad_ring_node``
+     - register-ring node, shadow registers, sticky status
+   * - ``srad_cfg_sync``
+     - commit and status handshakes between ``ring_clk`` and ``clk``
+   * - ``srad_pwr_seq``
+     - power sequencer and the test-mode gates
+   * - ``srad_clamp``
+     - one instance per partition (``u_clamp0`` to ``u_clamp3``), one kept
+       ``AND2x2_ASAP7_75t_L`` per output bit
+   * - ``srad_scan_gate``
+     - one kept ``AND2x2_ASAP7_75t_L`` per ``scan_out`` bit
+
+``rst_n`` is registered once in the top before it fans out, so the ``clk``
+domain gets a whole cycle for its reset tree (see "Resets").
+
+Staging and rates
+~~~~~~~~~~~~~~~~~
+
+The framed beats are written into the input buffer in use at the address
+of their beat index, one beat a cycle. When beat 255 is written the plane
+is complete and the next plane goes to the other buffer, once that buffer
+has been read out. A complete plane is read one word at a time into a
+four-entry word FIFO, a read being issued only while the FIFO has room for
+it. A voxel queue turns the four voxels of each word into link beats of
+``LANES`` voxels, with a short last beat in each row where ``LANES`` does not
+divide 32. The beats leave through a two-entry slice, so ``in_ready`` of
+``u_iter0`` only steers that slice. A volume's first plane is read only
+once its header is ready.
+
+The output side is the mirror image. Beats from ``u_iter3`` are gathered
+into words of four voxels and written into the output buffer of their plane
+as soon as a word is full. A plane is read out once all of its 256 words are
+written, through a four-entry FIFO and the output slice, at up to one beat a
+cycle. ``out_ready`` of ``u_iter3`` is a register, and is low only when the
+next plane has no free buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - rate
+   * - ``s_axis`` into input staging
+     - one beat (four voxels) a cycle
+   * - input staging to ``u_iter0``
+     - one beat of ``LANES`` voxels a cycle, ``32*ceil(32/LANES)`` cycles a
+       plane
+   * - ``u_iter3`` into output staging
+     - one beat a cycle, one word written every ``4/LANES`` cycles
+   * - output staging to ``m_axis``
+     - up to one beat a cycle
+   * - each staging macro
+     - written or read, never both, in any cycle
+
+A plane is written in 256 cycles at the full input rate and read in at
+least 352 cycles (``LANES`` = 3), so the next plane is always complete before
+the link needs it, and staging never limits the rate. To keep up, the input
+needs one beat every ``4/LANES`` cycles.
+
+Statistics and schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every beat written into input staging also enters the statistics pipeline.
+Four stages mask the voxels against the region box of the volume's
+snapshot, square them from products of their 6-bit halves and add the beat,
+and a fifth accumulates ``n`` (20 bits), ``S1`` (31 bits) and ``S2`` (43 bits,
+its low 26 bits a cycle ahead of the carry into the rest). A volume that was
+padded, or has ``n`` = 0 or ``S1`` = 0, leaves the measured scale as it is.
+
+For the other volumes a sequential unit forms ``n*S2`` and ``S1*S1`` side by
+side by shift and add, a bit every two cycles, subtracts them, tests
+``n*S2 - S1*S1 >= 2*S1*S1`` for the saturation at 65535, and otherwise forms
+the 16 quotient bits of ``32768*(n*S2 - S1*S1) / (S1*S1)`` by restoring
+division. No carry runs through more than 33 bits in a cycle. The scale is
+known at most 128 cycles after the volume's last beat. The last beat of a
+volume waits while the divider still works on the volume before, which never
+happens in practice, because a volume has at least 256 beats.
+
+Power-down never flushes the statistics. Beats that the port accepted before
+``s_axis_tready`` fell, and that still sit in the input slice when staging is
+emptied, are framed for the statistics alone. A volume whose last beat was
+accepted is therefore measured, and its scale stands, while its output is
+discarded.
+
+Each staged first plane takes its base scale (``measured`` and whether it is
+valid) as soon as every earlier volume's scale is known. The schedule unit
+then forms ``s_i``, ``K2_i`` and ``K1_i`` of the four iterations by shift and
+add, 33 cycles an iteration and 132 in all, and holds them on the header of
+``u_iter0`` until the volume's first beat is taken. The header of a volume
+that follows another at once is therefore ready at most 261 cycles after the
+other's last beat. Its first plane cannot leave before the other's last plane
+has left, which takes at least 352 cycles, so the header never holds a plane
+back.
+
+Register-ring node
+~~~~~~~~~~~~~~~~~~
+
+The node registers every word, so each hop takes one ``ring_clk`` cycle and
+``ring_out_*`` are flip-flop outputs. It decides on a request when its header
+arrives and serves it with the data word that must follow in the next cycle.
+A read returns the register's value in that cycle. The shadow registers, the
+sticky ``FRAME_ERR`` and ``ABANDONED`` bits and ``COMMIT_BUSY`` live on
+``ring_clk``. What a request sees is given in the interface description
+(section "Register ring").
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every single bit that crosses passes an ``srad_sync``. Every value of
+several bits crosses in a register that stays unchanged for the whole
+handshake that carries it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+     - why it is safe
+   * - committed set, ``ring_clk`` to ``clk`` (104 bits)
+     - The hold register loads the shadow set one ``ring_clk`` cycle before
+       the request rises. The ``clk`` side copies it into the committed set
+       when it sees the request high and its acknowledge low, then raises the
+       acknowledge. Four-phase request and acknowledge cross through
+       ``srad_sync``.
+     - The hold register loads only while the request is low and the
+       acknowledge is seen low, and has no reset, so ``ring_rst_n`` cannot
+       change it while the ``clk`` side copies. The ring side's acknowledge
+       synchroniser resets to 1, so after ``ring_rst_n`` nothing loads until
+       the ``clk`` side is seen idle.
+   * - status, ``clk`` to ``ring_clk`` (``SCALE_MEAS``, ``VOLUMES``, events)
+     - The ring side polls with a four-phase handshake. The ``clk`` side
+       loads a hold register when it sees the request high and its
+       acknowledge low, and the ring side copies it when it sees the
+       acknowledge.
+     - The hold register has no reset and changes only before the
+       acknowledge rises. Events are kept as pending bits until a transfer
+       takes them, so none is lost, and the ring side sets the sticky bits
+       from them.
+   * - ``POWERED``
+     - ``pm_pwr_ack`` through ``srad_sync`` on ``ring_clk``
+     - single bit
+   * - ``pm_pwr_req``, ``pm_rail_good``
+     - ``srad_sync`` on ``clk``, that of ``pm_rail_good`` resetting to 1
+     - Single bits. After ``rst_n`` both synchronisers refill together, and
+       OFF is left only on samples that show the request high and the rail
+       low.
+
+A commit lands in the ``clk`` domain about four ``ring_clk`` cycles after
+its data word, and ``COMMIT_BUSY`` clears about ten ``ring_clk`` cycles after
+it. A status transfer completes every six ``ring_clk`` cycles, so the status
+registers are never older than that.
+
+Clamps and test-mode gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The library has no isolation cells, so each clamp is an ordinary
+``AND2x2_ASAP7_75t_L`` per bit, instantiated in the RTL with the sequencer's
+clamp control on its second input. A clamped sender shows no valid beat and a
+clamped receiver shows no ready. Synthesis keeps instantiated cells, but
+removes a gate whose output nothing reads, so a partition output that nothing
+reads has no clamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - what it gates
+     - bits
+   * - ``u_clamp0`` to ``u_clamp2``
+     - ``out_valid``, ``out_voxels``, ``out_first``, ``out_last``,
+       ``out_planes``, ``out_step``, ``out_k1``, ``out_k2``, ``in_ready`` and
+       ``scan_out`` of ``u_iter0`` to ``u_iter2``
+     - ``12*LANES + 173``
+   * - ``u_clamp3``
+     - ``out_valid``, ``out_voxels``, ``out_first``, ``out_planes``,
+       ``in_ready`` and ``scan_out`` of ``u_iter3``
+     - ``12*LANES + 20``
+   * - ``u_scan_gate``
+     - every ``scan_out`` port, with ``scan_en``
+     - 37
+   * - ``u_pwr_seq.u_test_rail_en`` (``OR2x2_ASAP7_75t_L``)
+     - ``pm_rail_en`` is 1 while ``test_mode`` is 1
+     - 1
+   * - ``u_pwr_seq.u_test_clamp_open`` (``OR2x2_ASAP7_75t_L``)
+     - the clamps are open while ``test_mode`` is 1
+     - 1
+   * - ``u_pwr_seq.u_test_pwr_ack`` (``OR2x2_ASAP7_75t_L``)
+     - ``pm_pwr_ack`` is 1 while ``test_mode`` is 1
+     - 1
+   * - ``u_icg0`` to ``u_icg3``
+     - partition clock gate, ``test_enable`` = ``test_mode``
+     - 1
+
+``out_step``, ``out_k1`` and ``out_k2`` of ``u_iter3`` have no reader and stay
+unconnected. ``out_last`` of ``u_iter3`` goes straight to output staging,
+where only an assertion reads it, so it has no clamp. Chains 5 to 36 of
+``scan_in`` go to the partitions' ``scan_in`` and come back through the
+clamps and the scan gates. The ends of the top's own chains 0 to 4 are tied
+to 0 in the RTL, and the layout's scan stitch joins each chain's last
+flip-flop to the ``A`` input of its gate.
 
 Power sequencing
 ----------------
 
 Clamps, clock gates and reset of the partitions are driven by the sequencer
 (``srad_pwr_seq``) in the top. ``pm_pwr_req`` and ``pm_rail_good`` pass
-two-flop synchronisers.
+two-flop synchronisers. Every output of the sequencer is registered from the
+next state, so ``pm_rail_en``, the clamps, the clock enables and the
+partition reset never glitch.
 
 .. list-table::
    :header-rows: 1
@@ -279,22 +1031,61 @@ two-flop synchronisers.
      - 1
      - ``pm_rail_good`` = 0, then to OFF
 
-The synchronisers of OFF are refilled after ``rst_n`` before OFF can be left,
-so a ``pm_rail_good`` that is still high from before a reset is never taken
-for the answer to a new request: power-up starts only once ``pm_rail_good``
-has been seen low. In ON and in the step to STOP the input port drops
-``s_axis_tready`` as soon as ``pm_pwr_req`` is seen low, and the volume in
-flight is abandoned: staging is emptied, an output beat that is already
-presented is held until it is accepted, ``STATUS.ABANDONED`` is set and input
-framing restarts at the next ``tuser`` beat. Power-down never waits for data.
+An input change is first sampled at some ``clk`` edge, reaches the state
+machine at the next one and acts at the third. The responses, counted in
+edges from the first sample, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - response
+   * - ``pm_pwr_req`` rises in OFF, ``pm_rail_good`` low
+     - ``pm_rail_en`` rises at the third edge (RAIL_UP)
+   * - ``pm_rail_good`` rises in RAIL_UP
+     - The partition clocks start with the partition reset asserted at the
+       third edge (RESET). 16 edges later the reset is released, the clamps
+       open, ``pm_pwr_ack`` rises and ``s_axis_tready`` may rise (ON).
+   * - ``pm_pwr_req`` falls in ON
+     - At the third edge ``s_axis_tready`` falls, no new ``m_axis`` beat is
+       presented, the clamps close and the partition clocks stop (STOP). One
+       edge later ``pm_rail_en`` falls and the partition reset is asserted
+       (RAIL_DOWN).
+   * - ``pm_rail_good`` falls in RAIL_DOWN
+     - ``pm_pwr_ack`` falls at the third edge (OFF)
+
+The synchronisers are refilled after ``rst_n`` before OFF can be left, and
+that of ``pm_rail_good`` resets to 1. A ``pm_rail_good`` that is still high
+from before a reset is therefore never taken for the answer to a new request,
+and power-up starts only once ``pm_rail_good`` has been seen low.
+
+Power-down never waits for data, because the stream can stop or the output
+can stall for ever. The volume in flight is abandoned. In STOP, which lasts
+one cycle, the framing, both stagings and the schedule are emptied, and the
+beats that the input port had already accepted go to the statistics alone
+(see "Statistics and schedule"). An output beat that is already presented is
+held until it is accepted. ``STATUS.ABANDONED`` is set if any volume was open
+or had not been fully output. A volume whose last output beat had not been
+taken when power-down started counts as abandoned and is not counted in
+``VOLUMES``, even when that beat is taken later. Input framing restarts at the
+next ``tuser`` beat. The SoC normally lowers ``pm_pwr_req`` after the last
+output beat of the last volume.
 
 In test mode (``test_mode`` = 1) kept gates hold ``pm_rail_en`` at 1, the
-clamps open, the partition clock gates on and ``pm_pwr_ack`` at its value
-when ``test_mode`` rose, so that shifting the sequencer's flip-flops never
-switches the rail. Test starts only with the partitions powered.
+clamps open, the partition clock gates on and ``pm_pwr_ack`` at 1, so that
+shifting the sequencer's flip-flops never switches the rail. Test starts only
+with the partitions powered, so ``pm_pwr_ack`` is already 1 when
+``test_mode`` rises and keeps that value. A latch that held the last value
+was rejected, because no mode clocks it and sign-off then finds it
+unconstrained. Every ``scan_out`` port passes a kept AND gate with
+``scan_en``, so that outside shift the ports are 0 and never show the unknown
+state of a data register that has no reset at the end of a chain.
 
 Resets
 ------
+
+Every reset is synchronous and active low, and each clears its own domain
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -306,70 +1097,736 @@ Resets
    * - ``rst_n``
      - every ``clk`` flip-flop of the top
      - 4 ``clk`` cycles
-     - sequencer to OFF (rail dropped, clamps closed, partition clocks
+     - Sequencer to OFF (rail dropped, clamps closed, partition clocks
        stopped), staging emptied, framing closed, committed configuration to
-       its reset values, measured scale cleared. The ring node keeps running;
-       a commit in flight completes after the reset ends.
+       its reset values, measured scale and ``VOLUMES`` cleared, pending
+       status events dropped. The ring node keeps running.
    * - ``ring_rst_n``
      - the ring node and the ``ring_clk`` side of the crossings
      - 4 ``ring_clk`` cycles
-     - shadow registers to reset values, ring output idle, a commit in flight
-       is dropped. The ``clk`` domain keeps its committed set.
+     - Shadow registers and sticky status bits to their reset values, ring
+       output idle, the ring side of a commit in flight abandoned. The
+       ``clk`` domain keeps processing volumes with its committed set.
    * - partition reset
-     - every flip-flop of the four partitions
+     - every flip-flop of the four partitions that has a reset
      - 16 ``clk`` cycles, by the sequencer
      - issued at every power-up with the partition clock running
 
-No port accepts a transfer while the logic behind it is in reset:
-``s_axis_tready`` and ``m_axis_tvalid`` are 0 during ``rst_n`` and while the
-partitions are not ON, and ``ring_out_valid`` is 0 during ``ring_rst_n``.
-Sizing
-------
+The sequencer and the registers of ``s_axis_tready`` and ``m_axis_tvalid``
+take the ``rst_n`` pin itself and reset at its first edge, because they must
+answer at once. The rest of the ``clk`` domain resets one edge later, from
+the registered copy. Every flip-flop with a reset clears in
+one edge, so four cycles clear the domain with two to spare. The two hold
+registers of the crossings have no reset on purpose (see "Clock-domain
+crossings"). Four ``ring_clk`` cycles (40 ns) are far longer than the ``clk``
+side needs to answer or drop a request that was in flight. The partitions
+also reset in one edge, so their 16 cycles leave a wide margin.
 
-``LANES``, the number of voxels a partition takes per cycle, sets the size
-of the engine; the specification accepts 1 to 3 and scales the throughput
-with it. A plane takes ``32*ceil(32/LANES)`` cycles plus at most 64 stall
-cycles, so the sustained rate is ``LANES`` voxels per cycle less the stalls.
-The value was chosen at the first synthesis of the partition as the one that
-comes nearest the estimate of 22,000 cells, with no function added or
-removed. The counts come from the project's synthesis (slow corner, LVT and
-SLVT, clock gating, registers kept):
+A commit meets the resets as follows:
+
+- After ``rst_n`` ends, the ``clk`` side takes a commit only once it has
+  sampled the synchronised request low, so a request that was already high
+  when ``rst_n`` ended (or a random state at power-on) is never taken for a
+  new commit. Such a request is acknowledged without the copy, so the ring
+  side's handshake completes and ``COMMIT_BUSY`` clears. A commit in flight
+  during ``rst_n`` therefore either lands whole after the reset or leaves the
+  reset values in place, and you must commit again after ``rst_n``.
+- A ``ring_rst_n`` during a commit leaves the ``clk`` domain with either the
+  set from before the commit or the new one, never a mix of the two, because
+  the hold register has no reset. After ``ring_rst_n``, ``SCALE_MEAS`` and
+  ``VOLUMES`` read 0 until the next status transfer, and a request presented
+  in the first ``ring_clk`` cycle after the reset is served.
+
+``rst_n`` puts the sequencer in OFF, so the partitions are powered again
+through the whole sequence. No port accepts a transfer while the logic behind
+it is in reset. The interface description (section "Ports during resets,
+power-down and test") gives each port's value meanwhile.
+
+Floorplan
+---------
+
+Both floorplans are built by scripts that find their objects by query (the
+macros by master, the staging SRAMs by the stream port they reach, the clamps
+by the partition output they take), so a change of the netlist moves nothing
+by hand. Coordinates below are in um from the die's south-west corner, and
+the lower-left corner of a block is that of its box as placed.
+
+Partition
+~~~~~~~~~
+
+The partition's outline follows from its synthesized netlist. The floorplan
+adds the cell area, with each flip-flop counted at the size of the scan
+flip-flop that will replace it, to the 4,213.4 um2 of the seven macros (five
+256x64 of 16.72 x 42.0 um and two 256x32 of 8.36 x 42.0 um). It divides the
+sum by the target utilisation of 54% and shapes a core whose height is 1.727
+times its width, snapped to the site (0.054 um) and the rows (0.27 um), with
+a margin of 0.27 um to the die's edge. The ``LANES`` = 1 netlist gives a die
+of 90.504 x 155.790 um (run I10, in the table of runs), which holds a column
+of three macros with their halos along each long edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``LANES``
-     - cells
+   * - macros
+     - place
+     - orientation
+     - pins face
+   * - intensity 0 to 2 (``u_plane_ring``)
+     - west edge, lower-left corners at x = 0.27 and y = 108.0, 64.8 and 21.6
+     - MY
+     - east, the spine
+   * - conductance 0 and 1 (``u_cond_ring``)
+     - north end of the east edge, at y = 108.0, x = 70.47 and 81.86, with a
+       3.0 um gap kept free of rows between them
+     - R0
+     - west
+   * - intensity 3 and 4
+     - east edge, x = 73.49, y = 64.8 and 21.6
+     - R0
+     - west, the spine
+
+The macros stand on a 2.16 um grid in y, where the rows meet the M4 tracks of
+their pins. Between the columns a spine of about 56 um holds the plane-ring
+read stage, the windows and the datapaths, so that the five intensity macros
+can feed each lane's window registers in one cycle. The conductance pair
+sits at the pass 2 end, beside the output link, and the outer macro's pins
+face the back of the inner one across the free gap. Keep-outs of 3.0 um on
+both sides in x and 1.08 um above and below keep cells off the macros. The
+outer sides lie on the core's edge, so their margin costs nothing. Tap cells
+stand every 25 um.
+
+Every pin is on the north edge, on M5, placed after the power grid so that
+none lands on or against an M5 strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - place on the north edge
+   * - ``in_*`` (input link, ``in_ready`` included)
+     - 1.0 to 25.0 um from the west corner
+   * - ``out_*`` (output link, ``out_ready`` included)
+     - 1.0 to 25.0 um from the east corner
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 16 um at the middle of the edge
+
+Signals route on M2 to M6. The grid is in "Power".
+
+Top
+~~~
+
+The die is a square of side ``S`` less its north-east quadrant, which the
+receive beamformer takes, so both legs are ``S/2`` wide. The die and the
+core (1.08 um inside) are given as six-point polygons, and no row, pin or
+strap is made in the quadrant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - place
+     - lower-left corner
+     - orientation
+   * - ``u_iter0``
+     - west leg, north end, against the west edge
+     - (1.10, 168.75)
+     - R180
+   * - ``u_iter1``
+     - south-west corner, east of a 5.40 um ring corridor
+     - (6.48, 1.08)
+     - R0
+   * - ``u_iter2``
+     - south leg, one channel east of ``u_iter1``
+     - (108.86, 1.08)
+     - R0
+   * - ``u_iter3``
+     - south leg, one channel east of ``u_iter2``
+     - (211.25, 1.08)
+     - R0
+   * - input staging SRAMs
+     - north end of the inner strip, one against ``u_iter0`` and one against
+       the inner edge, pins facing each other
+     - (92.69, 285.26), (145.82, 285.26)
+     - MY, R0
+   * - the hub: statistics, schedule, ring node, crossings, sequencer
+     - inner strip of the west leg, below the input staging
+     -
+     -
+   * - output staging SRAMs
+     - east edge of the output strip, either side of ``y = S/4``, pins facing
+       ``u_iter3``
+     - (310.52, 82.90), (310.52, 39.84)
+     - R0
+
+The placer shifts a partition by a fraction of a track so that its pins lie
+on the routing tracks, which is why ``u_iter0`` stands at 1.10 and not 1.08.
+The partitions take the outer edges in data-flow order, so the chain turns at
+the south-west corner, and every link crosses one channel or the gap next to
+its pins:
+
+- In R180 the link input of ``u_iter0`` comes to its south-east corner, next
+  to the hub at the inner corner, and its output to its south-west corner.
+- ``u_iter0`` to ``u_iter1`` crosses the west end of the channel between them
+  to the input at the north-west corner of ``u_iter1``.
+- ``u_iter1`` to ``u_iter2`` and ``u_iter2`` to ``u_iter3`` run from the
+  sender's north-east corner over the top of their channel to the receiver's
+  north-west corner.
+- ``u_iter3`` sends from its north-east corner into the output strip.
+
+At the inner corner the bundle into ``u_iter0`` passes the bundle out of
+``u_iter1``, which is where the chain, the staging and the clamps compete for
+room.
+
+Size of the L
+^^^^^^^^^^^^^
+
+The floorplan derives ``S`` from the partition's outline (``W`` = 90.504 um
+wide and ``H`` = 155.790 um high as placed in R0), the core margin ``m`` of
+1.08 um and the channel width ``C`` of 11.88 um. ``S`` is the largest of four
+sums, rounded up to a multiple of 1.08 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what must fit
+     - sum
+     - side
+   * - west leg: ``u_iter1``, a channel and ``u_iter0``
+     - ``2m + 2H + C``
+     - 325.62 um
+   * - south leg: the ring corridor, three partitions, two channels and an
+       output strip of at least 22.0 um
+     - ``2m + 5.40 + 3W + 2C + 22.0``
+     - 324.83 um
+   * - west leg: ``u_iter0`` and an inner strip of at least 60.0 um
+     - ``2(m + W + 60.0)``
+     - 303.17 um
+   * - south leg: the partitions and a gap of at least 7.56 um below the
+       beamformer
+     - ``2(m + H + 7.56)``
+     - 328.86 um
+
+``S`` is therefore 329.40 um and each leg 164.70 um wide. The spaces left
+between the blocks are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - size
+   * - the three channels (west, ``u_iter1``-``u_iter2``,
+       ``u_iter2``-``u_iter3``)
+     - 11.88 um, 44 rows of 0.27 um
+   * - gap of core between the south leg's partitions and the beamformer
+     - 6.75 um
+   * - inner strip of the west leg
+     - 72.0 um wide (x = 91.61 to 163.62)
+   * - output strip
+     - 26.6 um wide (x = 301.75 to 328.32)
+   * - ring corridor west of ``u_iter1``
+     - 5.40 um
+
+The links run through the channels and over the south leg's north edges.
+Channels of 44 rows, the widest that the row grid allows within the limit of
+12 um, and the gap of 7.56 um over the south leg are what cleared global
+routing at the elbow (runs T-H4 and T-H6, run record "Top routing and
+sign-off").
+
+Placement
+^^^^^^^^^
+
+The clamps of each sender are fenced into the channel towards the partition
+that they feed, and those of ``u_iter3`` into the output strip, within 15 um
+of the link's pins. Soft blockages keep global placement out of the rest of
+the channels, out of the gap over the south leg and out of the elbow, from
+16 um west of ``u_iter0``'s east edge to the channel between ``u_iter1`` and
+``u_iter2``. The hub then stays in the inner strip, while repair and
+legalisation may still put buffers there. The net from each partition output
+to its clamp is kept as it is, so that no repair folds a clamp into the logic
+behind it and reads the partition output directly. Halos are 0.54 um round
+the partitions and 1.08 um round the staging SRAMs, 2.16 um on their pin
+side for the hold buffers that their inputs need. The top's final layout
+has 2,822 um2 of cells in 14.5% of its rows, and 58.1% utilisation with the
+partitions and SRAMs (run T-H9).
+
+Pins
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - place
+   * - ``s_axis_*``
+     - north edge of the west leg
+     - over the inner strip, x = 93.61 to 161.62
+   * - ``m_axis_*``
+     - east edge of the south leg
+     - y = 3.08 to 161.62
+   * - ``ring_*``, ``pm_*``
+     - west edge
+     - y = 10.0 to 70.0, near the south-west corner
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_*``
+     - west edge
+     - the mouth of the west channel, y = 156.87 to 168.75
+
+Pins use M4 and M6 on the west and east edges and M5 and M7 on the north
+edge. No pin is on the two edges that face the beamformer. The corridor
+along the west side of ``u_iter1`` leaves room for the wires of the ring and
+the power handshake on their way north to the west channel and the hub.
+
+The top routes signals on M2 to M7 and its clock trees on M4 to M7. M8 and M9
+carry only the power mesh.
+
+Clocking
+--------
+
+The engine has two clocks, and each partition runs on a gated copy of
+``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - source
+     - sinks
+   * - ``clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+     - 30 ps, 8 ps
+     - port on the west edge, at the mouth of the west channel
+     - the top's flip-flops and inferred clock gates, the four staging SRAMs,
+       the four partition clock gates
+   * - partition ``clk``
+     - as ``clk``
+     - as ``clk``
+     - ``u_icg0`` to ``u_icg3`` (``srad_icg``, an ``ICGx2_ASAP7_75t_L``)
+     - the partition's flip-flops, its inferred clock gates and its seven
+       SRAMs
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 300 ps, 300 ps
+     - port on the west edge
+     - the ring node and the ring side of the crossings
+
+Timing uses 5% derates on every cell and wire, and 10% on the SRAMs, whose
+views are typical only. A partition clock gate passes ``clk`` on unchanged,
+so the constraints define no generated clock there. The sequencer enables the
+four gates together in RESET and ON, and ``test_mode`` opens them through
+their test enable. Synthesis gates every register set of 24 bits and more
+that loads under an enable, which gives 230 clock gates in a partition (run
+record "Partition synthesis and size") and 87 in the top (run record "Top
+clock trees, hold and scan"). The test enable of each of these is
+``scan_en``.
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The clock enters at the pin on the partition's north edge and feeds every
+flip-flop, most of them behind the inferred gates, and the clock pins of the
+seven SRAMs. The tree is built of LVT ``BUFx12f``, ``BUFx8``, ``BUFx6f`` and
+``BUFx4f`` with a skew bound of 30 ps, its wires estimated on M5 and its
+trunks routed on M4 to M6. The SRAM clock pins stay sinks of the tree, which
+balances them with the flip-flops. Hung on the nearest ungated leaf after the
+tree instead, they came up to 45 ps behind the latest flip-flop, because most
+leaves lie behind gates. The tree has no fixed root cell. Given one
+(``BUFx16f``), the tree builder also took it for the root of every gated
+branch, and those 149 buffers were the worst spots of the static drop. Hold
+is repaired with a margin of 10 ps,
+because flat timing at the top can read hold inside a partition 4 to 6 ps
+worse than the partition alone. These choices and the figures of the final
+tree are in the run record "Partition clock tree and hold" (runs I09 to
+I15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run I15)
+     - value
+   * - buffers, levels, leaf buffers
+     - 275, 8, 260
+   * - latency, skew (SS, placement estimate)
+     - 228.6 to 250.8 ps, 22.2 ps
+   * - SRAM clock pins, routed (late, derated)
+     - 223 to 233 ps, against a mean register arrival of 219 ps
+   * - latency, skew, port skew, clock slew (sign-off)
+     - 216 ps, 23.1 ps, 12.0 ps, 29.1 ps
+
+Top tree and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One tree carries ``clk`` to the top's flip-flops and inferred gates, to the
+clock pins of the four staging SRAMs, which stay sinks of that tree, and to
+the four partition gates, each of which drives one partition's ``clk`` pin.
+The links between the top and the partitions, and between two partitions,
+run register to register in one cycle, so every partition's registers must
+see the same latency as the top's. A partition's timing view gives its
+``clk`` pin the insertion delay of its own tree (about 230 ps at SS), which
+the tree builder counts. It therefore feeds the four gates from near the root
+and the top's registers about that much later. The clock tree stage reads
+each view's insertion at the pin's slew and fails where a partition's
+registers and the mean of the top's differ by more than 30 ps. The top's
+clock wires are estimated on M5 and routed on M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers (run T-H9)
+     - latency at SS, placement estimate
+     - offset from the top's mean
+     - latency routed, SS / FF (flat timing)
+   * - top
+     - 380.0 to 394.8 ps, mean 384.6 ps
+     -
+     - 357.7 / 216.3 ps
+   * - ``u_iter0``
+     - 378.7 ps
+     - -5.9 ps
+     - 368.6 / 214.3 ps
+   * - ``u_iter1``
+     - 374.0 ps
+     - -10.6 ps
+     - 364.3 / 212.9 ps
+   * - ``u_iter2``
+     - 384.1 ps
+     - -0.5 ps
+     - 371.0 / 218.6 ps
+   * - ``u_iter3``
+     - 390.8 ps
+     - +6.2 ps
+     - 377.5 / 224.9 ps
+
+The staging SRAMs' clock pins arrive at 383 to 390 ps, each on a leaf buffer
+of the register tree. The deep tree costs the paths into the top's inferred
+clock gates, whose clock pins are about 240 ps earlier than the registers, so
+after the tree the worst setup paths run from ``rst_n`` and ``s_axis_tvalid``
+into gate enables. The figures are from the run record "Top clock trees,
+hold and scan".
+
+``ring_clk`` has a small tree of its own to the ring node and the ring side
+of the crossings, 284 flip-flops. Its hold uncertainty of 300 ps asks for
+about that much delay on every path into its registers, shift paths and ring
+ports included. Hold repair at the top may therefore use the LVT delay cells
+(``HB1xp67`` to ``HB4xp67``) and add buffers up to 60% of its default share,
+with a margin of 15 ps. About 3,770 hold cells serve ``ring_clk`` in the final
+layout (run T-H9).
+
+Scan
+~~~~
+
+Every flip-flop is swapped for the ASAP7 ``SDFH`` scan flip-flop of the same
+size and flavour after the floorplan. Its resets stay synchronous, in the
+logic ahead of ``D``. Chains run from ``QN`` to ``SI``, so a bit is inverted
+at every flip-flop that it passes. In ``shift`` mode ``test_mode`` and
+``scan_en`` are 1 and the tester drives ``clk`` and ``ring_clk`` at 100 MHz.
+``test_mode`` keeps the partition clock gates on, the clamps open and the
+rail enabled (see "Power sequencing").
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chain
+     - clock
      - flip-flops
-     - clock gates
-     - SLVT
-     - distance from 22,000
-   * - 1
-     - 18,248
-     - 5,712
-     - 230
-     - 8.2%
-     - 3,752
-   * - 2
-     - 26,560
-     - 7,095
-     - 293
-     - 9.5%
-     - 4,560
-   * - 3
-     - 35,559
-     - 8,618
-     - 355
-     - 10.8%
-     - 13,559
+     - order
+   * - ``scan_in[0]`` to ``[3]``
+     - top chains 0 to 3
+     - ``clk``
+     - 780, 780, 780, 781 (run T-H9)
+     - a Hilbert curve over the die
+   * - ``scan_in[4]``
+     - top chain 4
+     - ``ring_clk``
+     - 284 (run T-H9)
+     - a Hilbert curve over the die
+   * - ``scan_in[5 + 8*p + j]``
+     - chain ``j`` of ``u_iter<p>``
+     - partition ``clk``
+     - equal within one flip-flop
+     - a serpentine over 10.8 um bands of the core
 
-``LANES`` is therefore 1. With four partitions of about 20,000 placed cells
-and a top of about 11,000, the engine comes near the planned 100,000 placed
-instances. The engine then sustains about one voxel per cycle; at
-``LANES`` = 2 the same RTL sustains about two (see the run records).
+The chains are stitched after the first global placement, by where the
+flip-flops landed, and placement then continues incrementally. No chain mixes
+clocks or supplies, and none ends on a synchroniser's first stage, because
+the stitch puts each second stage right behind its first. Each chain enters
+through a port buffer that repair may not remove (run I14, run record
+"Partition routing and sign-off"), and ``scan_en`` enters through one port
+buffer and a repaired tree. In ``func`` the scan ports are quiet and take a
+quarter of the period (250 ps, 2.5 ns on ``ring_clk``), and in ``shift`` the
+tester takes 4 ns of each 10 ns cycle on either side.
 
-Reference model and test vectors
---------------------------------
+Power
+-----
+
+Domains and power intent
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power intent is written in UPF 2.1 (``power/srad_top.upf``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - supply
+     - contents
+     - states
+   * - ``PD_AO``
+     - ``VDD_AO`` and ``VSS`` (supply set ``SS_AO``), 0.7 V
+     - the top: staging, statistics, configuration, sequencer, clamps, clock
+       and scan gates
+     - ON
+   * - ``PD_SRAD``
+     - ``VDD_SRAD`` and ``VSS`` (supply set ``SS_SRAD``), 0.7 V, isolation
+       supply ``SS_AO``
+     - ``u_iter0`` to ``u_iter3``
+     - ON, or OFF with its logic corrupt
+
+The power state table has two states, RUN (both supplies on) and IDLE
+(``VDD_SRAD`` off). ``VDD_SRAD`` is switched by the SoC's regulator outside
+the block, so the block has no power switch, and both rails are at 0.7 V, so
+no level shifter is needed. Nothing is retained, because the top keeps every
+piece of state that outlives a power-down.
+
+The clamps are in the netlist already, so the isolation strategy
+``iso_srad_out`` describes them and inserts nothing. It applies to the
+outputs of ``PD_SRAD`` at the parent, with clamp value 0, the output of
+``u_pwr_seq.u_test_clamp_open`` as isolation signal at sense low, and
+``srad_clamp`` as the interface cell, built from AND2 cells of either Vt
+flavour. The header outputs of ``u_iter3`` (``out_step``, ``out_k1``,
+``out_k2``) have no reader and are left out.
+
+Grids
+~~~~~
+
+A partition has its own grid, joined to ``VDD_SRAD`` and ``VSS`` alone, with
+its supply pins on M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width, pitch
+     - job
+   * - M1, M2
+     - 0.018 um rails on the rows
+     - cells
+   * - M5
+     - 0.12 um every 1.08 um
+     - takes the rails' current, and reaches the SRAMs' M4 supply pins
+   * - M6
+     - 0.288 um every 2.16 um
+     - supply pins for the top, 143 in all
+
+M5 straps every 1.08 um halve the rails' share of the drop for a tenth of the
+routing tracks, and M6 straps every 2.16 um give the top twice the places to
+join and take a third off the average drop. Denser M5 straps blocked M3
+under their via stacks, where global routing overflowed (runs I10 to I13,
+run record "Partition power grid").
+
+The top's grid feeds its own cells in the strips and channels on
+``VDD_AO``, and carries both rails to the bumps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - nets
+     - width, pitch
+     - job
+   * - M1, M2
+     - ``VDD_AO``, ``VSS``
+     - 0.018 um rails
+     - the top's cells
+   * - M5, M6
+     - ``VSS``, ``VDD_AO``
+     - 0.12 and 0.288 um, every 5.4 um
+     - the strips and channels, and the staging SRAMs' M4 supply pins
+   * - M7 outside the partitions
+     - ``VSS``, ``VDD_AO``
+     - 0.544 um every 10.8 um
+     - lift the top's grid to the mesh
+   * - M7 over each partition
+     - ``VSS``, ``VDD_SRAD``
+     - 0.544 um every 10.8 um
+     - take the partition's M6 pins up to the mesh
+   * - M8, M9
+     - ``VSS``, ``VDD_AO``, ``VSS``, ``VDD_SRAD`` in turn
+     - 1.5 um, a strap every 2.5 um
+     - mesh under the bumps, with the supply pins on M9
+
+No ``VDD_AO`` strap comes down over a partition. ``VDD_AO`` reaches the
+channels and the output strip through the M8 and M9 straps that pass over
+the partitions. The mesh is phased to the bump array, so that a ``VSS`` strap
+runs under every bump line and a pad of either supply has straps of its own
+net under it.
+
+Bumps
+~~~~~
+
+A 50 um array of 16 um pads covers the outline, ``VSS`` alternating with
+supply in both directions. A supply bump whose centre lies over a partition
+is ``VDD_SRAD``, every other one ``VDD_AO``. Only pads that lie wholly on the
+die and off the beamformer's quadrant are kept. The bump list is written by
+the bump script from the floorplan:
+
+- ``VDD_AO`` gets a bump only where a centre misses every partition, so the
+  array's phase is chosen to put a column over the output strip and over as
+  many of the south leg's channels as it can, and a row over the west
+  channel. The script refuses an array without a ``VDD_AO`` bump over the
+  output strip.
+- Of the two checkerboards it takes the one that gives the partitions more
+  supply bumps, because they draw most of the power.
+- Each bump feeds sign-off's power analysis at three points along every M9
+  strap of its net under its pad, to avoid a false drop where one point would
+  carry the whole bump's current.
+
+With the array centred on the outline ``VDD_AO`` got two bumps, both over the
+hub (run T-C, run record "Top floorplan"). On the final floorplan the script
+reports a phase of 5.31 um in x and 12.81 um in y, a column over the output
+strip and over both channels of the south leg, and 30 bumps: 15 ``VSS``, 8
+``VDD_SRAD`` and 7 ``VDD_AO``.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The limit is a static drop of 3% on each rail at 1.25 times the power of the
+sustained four-iteration workload. On a fixed grid the drop is proportional to
+the current, so this is 3% / 1.25 = 2.4% at the workload power, which
+sign-off uses. The drops of the two levels add, so the 2.4% is divided
+between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - from, to
+   * - partition
+     - 0.4% (2.8 mV)
+     - its M6 pins to its cells
+   * - top
+     - 2.0% (14.0 mV)
+     - the bumps to the partitions' pins and to the top's cells
+   * - sum
+     - 2.4% (16.8 mV), 3.0% at 1.25 times the power
+     -
+
+The SRAMs count 1.8 mW per 256x64 and 1.1 mW per 256x32 as their whole power,
+which is 11.2 mW in each partition and 7.2 mW of staging in the top.
+
+Budgets
+-------
+
+The table derives each budget and gives the measured margin with the run that
+measured it. Slack is at SS with 5% OCV, and every path through an SRAM rests
+on its typical-only view with a 10% derate, so those figures are estimates.
+The top's figures come from the layout of run T-H9, which was built before
+the last changes of the top's RTL (the registered ``rst_n``, the scan output
+gates, the test-mode gate of ``pm_pwr_ack`` and the statistics without a
+scale history).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 28 18
+
+   * - budget
+     - derivation
+     - measured
+     - run record
+   * - plane-ring read
+     - 1,000 ps - 30 ps uncertainty - 240 ps SRAM clock to output (218 ps
+       and the 10% derate of its typical-only view) = 730 ps for the wire,
+       the slot-rotation mux, the lane select and setup
+     - slack +488.4 ps, routed
+     - I15, "Partition routing and sign-off"
+   * - partition link
+     - 1,000 ps - 30 ps = 970 ps = 370 ps in the sender from register to
+       port + 230 ps in the channel for the clamp, at most 12 um of wire and
+       the skew between two partitions' trees + 370 ps in the receiver from
+       port to register. Each side's constraints see the other partition and
+       the channel as 600 ps.
+     - slack +218.6 ps on the worst path across a partition edge, flat
+       timing of both routed levels
+     - T-H9, "Top routing and sign-off"
+   * - partition reset
+     - 500 ps from the sequencer across the top, 470 ps for the tree inside
+       the partition
+     - 262 ps used (``LANES`` = 2, placement)
+     - I08, "Partition placement"
+   * - stream ports
+     - 450 ps outside on ``s_axis`` inputs, ``m_axis_tready`` and ``rst_n``,
+       so 1,000 - 30 - 450 = 520 ps inside. 500 ps outside on
+       ``s_axis_tready`` and the ``m_axis`` outputs, so 470 ps inside.
+     - worst setup slack of the top, ports included, +51.1 ps, port skew
+       12.2 ps (sign-off)
+     - T-H9, "Top routing and sign-off"
+   * - ring ports
+     - 4.0 ns outside each way of the 10 ns period with 300 ps uncertainty,
+       so 5.7 ns inside
+     - within the top's worst slack above
+     - T-H9
+   * - scan ports
+     - 250 ps outside in ``func`` (2.5 ns on ``ring_clk``), 4 ns of the 10 ns
+       cycle on either side in ``shift``
+     - shift setup slack +726.7 ps (sign-off)
+     - T-H9
+   * - power handshake
+     - asynchronous, bounded to 1 ns into the first synchroniser stage and
+       out of the output register, no hold check
+     - within the top's worst slack above
+     - T-H9
+   * - plane step
+     - 1,024/``LANES`` + 64 = 1,088 cycles at ``LANES`` = 1. A step takes
+       ``33R + 6`` = 1,062 cycles, 38 of them stalls.
+     - 26 cycles to spare
+     - "Partition synthesis and size", "Choice of LANES"
+   * - clock balance
+     - each partition's registers within 30 ps of the mean of the top's
+     - -10.6 to +6.2 ps (placement estimate)
+     - T-H9, "Top clock trees, hold and scan"
+   * - channel width
+     - 44 rows of 0.27 um = 11.88 um, within 12 um
+     - 0.12 um to spare
+     - floorplan
+   * - partition utilisation
+     - 54%, the floorplan's target
+     - 57.5% as sign-off counts it (cells, taps and macros over the core)
+     - I15, "Partition routing and sign-off"
+   * - cells, partition
+     - estimate 22,000, ceiling 44,000
+     - 18,248 synthesized, 22,778 placed
+     - I15, "Partition synthesis and size"
+   * - cells, top
+     - estimate 12,000, ceiling 24,000
+     - 11,531 synthesized, 19,673 placed, 6,743 of them hold cells
+     - T-H9, "Top floorplan"
+   * - SLVT share
+     - at most 35% of cells at each level
+     - partition 8.2% at synthesis, top 5.6% placed
+     - "Partition synthesis and size", T-H9
+   * - IR drop, partition
+     - 0.4% of 0.7 V = 2.8 mV
+     - the flow's estimate at an activity of 0.2: 1.03 mV on ``VDD_SRAD``,
+       0.80 mV on ``VSS``. Sign-off's IR check was not run.
+     - I15, "Partition power grid"
+   * - IR drop, top
+     - 2.0% of 0.7 V = 14.0 mV
+     - not measured, sign-off's power and IR checks were not run at the top
+     - T-H9, "Top routing and sign-off"
+
+Note that the plane-step figure is the steady state of four chained
+partitions with the output never stalled. The sustained workload of the
+testbench measures the same figure across volume boundaries (see
+"Testbench").
+
+Verification
+------------
+
+Reference model
+~~~~~~~~~~~~~~~
 
 The reference model (``model/srad_model.py``) computes, bit for bit, the
 output stream that the engine must produce for a sequence of input volumes.
@@ -423,7 +1880,7 @@ in each iteration. For an abandoned volume the engine can therefore deliver
 only a prefix of the output.
 
 Checking the model
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 Run the checks from the top of the repository:
 
@@ -596,3 +2053,172 @@ the engine must ignore.
        salt-and-pepper and uniform noise (``Nt`` at its limit, ``den`` = 0),
        a box with ``S1 = 0`` and a box beyond the last plane (scale kept),
        schedule factors of 0, and a volume cut short in mid-row
+
+Testbench
+~~~~~~~~~
+
+The testbench ``srad_tb`` (``tb/srad_tb.sv``) drives ``srad_top`` at its ports
+only and checks every output beat, voxel by voxel, against the vectors of its
+case. It contains a register-ring master, an AXI4-Stream source and sink, a
+power-controller model and a watchdog. A run is chosen with ``+test=NAME`` and
+takes the case of the same name unless the table says otherwise. After both
+resets and a check of every register's reset value, it powers the block up,
+commits each volume's registers before the volume's ``tuser`` beat and
+streams the case. The power-controller model answers ``pm_rail_en`` after
+200 to 400 ``clk`` cycles, and ``ring_clk`` runs at 10.038 ns from an odd
+phase, so its edges drift against ``clk``.
+
+At every edge of every run the testbench checks that no output is unknown
+once ``rst_n`` has acted, that the ports are idle during the resets, that a
+presented output beat holds until it is taken, that every ring word leaves
+one ``ring_clk`` cycle after it arrived with ``DONE`` and ``HOPS`` as the
+ring rules say, and that the power handshake follows the sequencer's table.
+A run passes when its last line is ``BENCH PASS``. A failed check prints
+``BENCH FAIL`` with the volume, plane, beat and voxel concerned, and the
+watchdog fails a run that moves no beat and no ring word for 60,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+     - passes when
+   * - ``workload``
+     - five back-to-back volumes at full input rate with ``m_axis_tready``
+       always 1, and prints ``FIGURE lanes``, ``FIGURE voxels_per_cycle`` and
+       ``FIGURE plane_stall_cycles`` over the window from the first output
+       beat of the second volume to the last of the last but one. It also
+       gives the activity for power.
+     - every beat matches, and the figures meet the sign-off goals: at most
+       64 stall cycles, and at least ``1024 / (1024/LANES + 64)`` voxels a
+       cycle
+   * - ``stall``
+     - ``m_axis_tready`` held low for 1,200 to 2,400 cycles in mid-plane and
+       near the end of a volume, while probe volumes keep the input streaming
+     - every beat matches, at least two stalls applied
+   * - ``volumes``
+     - volumes of 1, 2, 16, 1 and 2 planes, each with its own step, schedule
+       and box, random gaps and random ready, then the last volume alone
+     - every beat matches, the lone volume ends within
+       ``(N + 16) x 576`` cycles
+   * - ``powerdown``
+     - a 16-plane volume abandoned after 12 planes with the input stopped,
+       then a probe with the output stalled and a beat presented, each
+       followed by power-up and a full volume
+     - the held beat survives power-down and is the only one taken after it,
+       ``STATUS.ABANDONED`` reads 1 and clears, the next volume takes the
+       scale measured before power-down
+   * - ``commit``
+     - a new plane count, step and scale committed within 512 cycles of each
+       ``tuser`` beat
+     - every beat matches
+   * - ``frame``
+     - a beat outside a volume, a 16-plane volume cut short after 10 planes,
+       and ``tlast`` missing on one beat and added on another
+     - the padded and following volumes match, ``STATUS.FRAME_ERR`` sets and
+       clears
+   * - ``reset_clk``
+     - ``rst_n`` for 4 cycles in mid-traffic, with an input beat and a ring
+       read in the first cycle after it
+     - the beat is accepted only after the recommit and power-up,
+       ``pm_pwr_ack`` rises only after ``pm_rail_good`` was seen low,
+       ``SCALE_MEAS`` and ``VOLUMES`` read 0, the next volumes match
+   * - ``reset_ring``
+     - ``ring_rst_n`` for 4 ``ring_clk`` cycles while the ``commit`` case
+       streams, with requests during and right after it
+     - the stream is undisturbed, ``ring_out_valid`` is 0 during the reset,
+       the shadow registers read their reset values
+   * - ``reset_both``
+     - ``ring_rst_n``, then both resets, swept over every cycle of a commit
+       handshake, then both from a random state (``+seed``) and the
+       ``reset`` case
+     - each outcome is the old or the new set whole, the block works after
+       every point, the case volumes match
+   * - ``single``
+     - a 16-plane volume after power-up, idle, a power cycle with nothing in
+       flight, then a second volume
+     - both volumes match, ``STATUS.ABANDONED`` stays 0
+   * - ``limits``
+     - the ``limits`` case
+     - every beat matches
+
+Sign-off's bench check runs every run of the table but ``limits`` on the RTL
+and on the netlists.
+
+Own checks
+~~~~~~~~~~
+
+Short scripts of the project cover what sign-off does not. Each ends with a
+``PASS`` or ``FAIL`` verdict and has a spoiled input that it must fail on
+(``make checks-bad``). ``make checks`` runs them all on the final
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - what it shows
+   * - power intent
+     - ``check-upf``
+     - every command of the UPF is accepted on the top's database
+   * - power cycle
+     - ``check-power-cycle``
+     - A four-state simulation of the final netlists in which every
+       ``VDD_SRAD`` net is forced unknown while the rail is off. No top
+       output and no always-on flip-flop goes unknown, and the first volume
+       after power-up (the ``single`` case, 16 planes) matches the reference
+       model.
+   * - scan shift
+     - ``check-scan-shift``
+     - a shift through every chain of the partition alone and of the top
+       with its partitions, with ``pm_rail_en`` at 1 and no unknown on
+       ``scan_out``
+   * - reset from unknown
+     - ``check-reset-x``
+     - from an all-unknown start, no control output is unknown after each
+       reset, alone and together, on the RTL and the netlists
+
+Assertions
+~~~~~~~~~~
+
+The RTL carries assertions that every simulation checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - assertion
+   * - ``srad_plane_ring``, ``srad_cond_ring``, ``srad_stage_in``,
+       ``srad_stage_out``
+     - no macro is written and read in one cycle
+   * - ``srad_plane_ring``
+     - the link writes only a free macro, and a role reads and a release
+       frees only a live one
+   * - ``srad_iter_ctrl``
+     - ``in_first`` and ``in_last`` agree with the counts, at most five
+       planes and four parameter sets are held, a release is never late
+   * - ``srad_link_rx``, ``srad_link_tx``
+     - neither the skid buffer nor the output buffer overflows
+   * - ``srad_stage_in``
+     - a volume's first beat leaves only with a valid header, a beat on the
+       link does not change or fall until taken except at power-down, the
+       word FIFO and the voxel queue never overflow, and a plane is written
+       from beat 0
+   * - ``srad_stage_out``
+     - ``in_last`` and ``in_first`` of ``u_iter3``'s beats agree with the
+       counts, no word is written into a buffer that is not free, and the
+       gather queue never overflows
+   * - ``srad_stats``
+     - one volume at a time in the divider, and the remainder fits
+   * - ``srad_sched``
+     - a schedule starts only when the last header has been taken
+   * - ``srad_axis_out``
+     - a presented ``m_axis`` beat is held until taken, and no volume ends
+       without having been opened
+   * - ``srad_cfg_sync``
+     - neither hold register changes while the other side may copy it
+   * - ``srad_pwr_seq``
+     - the clamps open only with the rail, clock and reset released, the
+       clocks run only with the rail enabled, the reset lasts 16 cycles of a
+       running clock, and the state is always legal
