@@ -118,9 +118,15 @@ module srad_sched (
       header_planes <= planes;
       header_step   <= step;
     end else if (pass_done && squaring) begin
-      header_k2[18*iteration +: 18] <= 18'(k2_i);
+      for (int i = 0; i < 4; i++) begin
+        if (iteration == 2'(i))
+          header_k2[18*i +: 18] <= 18'(k2_i);
+      end
     end else if (busy && finishing) begin
-      header_k1[18*iteration +: 18] <= k1_i;
+      for (int i = 0; i < 4; i++) begin
+        if (iteration == 2'(i))
+          header_k1[18*i +: 18] <= k1_i;
+      end
     end
   end
 
