@@ -19,6 +19,7 @@
     "rtl/srad_plane_ring.sv",
     "rtl/srad_pwr_seq.sv",
     "rtl/srad_ring_node.sv",
+    "rtl/srad_scan_gate.sv",
     "rtl/srad_sched.sv",
     "rtl/srad_sram_256x32.sv",
     "rtl/srad_sram_256x64.sv",

@@ -83,7 +83,7 @@ set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {pm_pwr_req pm_rail_good}]
 # Same reason as above: an asynchronous input has no hold relation to clk.
 set_false_path -hold -from [get_ports {pm_pwr_req pm_rail_good}]
-# test_mode holds pm_rail_en high and pm_pwr_ack in a latch while shifting,
+# test_mode holds pm_rail_en and pm_pwr_ack high through kept OR gates while shifting,
 # so they keep only the shift budget of the test ports.
 set_output_delay {*}$outside -min 0 [get_ports {pm_rail_en pm_pwr_ack}]
 set_output_delay {*}$outside -max 4000 [get_ports {pm_rail_en pm_pwr_ack}]

@@ -52,9 +52,10 @@ add_pst_state IDLE -pst srad_pst -state {ON OFF GND}
 # partition, input B from the sequencer's clamp_pass and output Y to the top
 # or the next partition. clamp_pass is the output of the kept cell
 # u_pwr_seq.u_test_clamp_open and is 0 while isolated.
-# The last partition's header outputs have no reader and no clamp.
+# The last partition's header outputs and out_last have no reader in the
+# logic (out_last is read only by an assertion) and no clamp.
 set_isolation iso_srad_out -domain PD_SRAD -applies_to outputs \
-  -exclude_elements {u_iter3/out_step u_iter3/out_k1 u_iter3/out_k2} \
+  -exclude_elements {u_iter3/out_last u_iter3/out_step u_iter3/out_k1 u_iter3/out_k2} \
   -isolation_supply_set SS_AO -clamp_value 0 \
   -isolation_signal u_pwr_seq.u_test_clamp_open/Y -isolation_sense low \
   -location parent -name_prefix u_clamp

@@ -3,6 +3,7 @@
 module srad_axis_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        accept_enable,
   input  logic        accept_enable_next,
   input  logic        flush,
@@ -36,6 +37,7 @@ module srad_axis_in (
   output logic        beat_first,
   output logic        beat_end,
   output logic        beat_pad,
+  output logic        beat_drain,
 
   // Snapshot of the open volume
   output logic        snap_fixed_scale,
@@ -82,6 +84,10 @@ module srad_axis_in (
   logic        last_of_plane;
   logic        last_of_volume;
   logic        tlast_wrong;
+  logic        draining;
+  logic        drain_start;
+  logic        drain_end;
+  logic        discard;
 
   // Keep the 12 voxel bits of each slot
   for (genvar i = 0; i < 4; i++) begin : g_slot
@@ -105,7 +111,12 @@ module srad_axis_in (
     drop      = 1'b0;
     cut_short = 1'b0;
     pop       = 1'b0;
-    if (accept_enable) begin
+    if (draining) begin
+      if (head_valid && !head_user) begin
+        emit = out_free;
+        pop  = out_free;
+      end
+    end else if (accept_enable) begin
       if (padding) begin
         emit_pad = out_free;
       end else if (head_valid) begin
@@ -128,17 +139,42 @@ module srad_axis_in (
 
   assign tlast_wrong = emit && (head_last != (open_now ? 1'b0 : last_of_plane));
 
+  // Drain the open volume into the statistics at power-down
+  // Beats that the port accepted before s_axis_tready fell can still sit in
+  // the slice when staging is flushed. They are framed for the statistics
+  // alone, so a volume whose last beat was accepted is measured. A cut-short
+  // or padded volume is never measured and is dropped at once.
+  assign drain_start = flush && open && !padding;
+  assign drain_end   = draining && !(head_valid && !head_user && open);
+  assign discard     = (flush && !drain_start) || drain_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      draining <= 1'b0;
+    else if (drain_start)
+      draining <= 1'b1;
+    else if (drain_end)
+      draining <= 1'b0;
+  end
+
   // Buffer two input beats behind a registered ready
   assign accept       = s_axis_tvalid && s_axis_tready;
   assign entries_next = 2'(head_valid) + 2'(spare_valid) + 2'(accept) - 2'(pop);
 
+  // Drop the ready on the reset pin itself, a cycle before the rest of the
+  // top sees its registered copy, so no beat is accepted during rst_n
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!port_rst_n || !rst_n || flush)
       s_axis_tready <= 1'b0;
-      head_valid    <= 1'b0;
-      spare_valid   <= 1'b0;
-    end else begin
+    else
       s_axis_tready <= accept_enable_next && entries_next < 2'd2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || discard) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
       if (pop) begin
         head_valid  <= spare_valid || accept;
         spare_valid <= spare_valid && accept;
@@ -177,7 +213,7 @@ module srad_axis_in (
 
   // Count the volume and take the snapshot at its tuser beat
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || discard) begin
       open        <= 1'b0;
       padding     <= 1'b0;
       count_beat  <= '0;
@@ -230,8 +266,9 @@ module srad_axis_in (
   end
 
   // Present the framed beat
+  // A beat still waiting here at power-down is kept for the drain
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || (flush && !drain_start)) begin
       beat_valid  <= 1'b0;
       beat_voxels <= '0;
       beat_index  <= '0;
@@ -239,14 +276,21 @@ module srad_axis_in (
       beat_first  <= 1'b0;
       beat_end    <= 1'b0;
       beat_pad    <= 1'b0;
-    end else if (out_free) begin
-      beat_valid  <= emit || emit_pad;
-      beat_voxels <= emit ? head_voxels : 48'd0;
-      beat_index  <= open_now ? 8'd0 : count_beat;
-      beat_plane  <= open_now ? 9'd0 : count_plane;
-      beat_first  <= open_now;
-      beat_end    <= !open_now && last_of_volume;
-      beat_pad    <= emit_pad;
+      beat_drain  <= 1'b0;
+    end else begin
+      if (out_free) begin
+        beat_valid  <= emit || emit_pad;
+        beat_voxels <= emit ? head_voxels : 48'd0;
+        beat_index  <= open_now ? 8'd0 : count_beat;
+        beat_plane  <= open_now ? 9'd0 : count_plane;
+        beat_first  <= open_now;
+        beat_end    <= !open_now && last_of_volume;
+        beat_pad    <= emit_pad;
+      end
+      if (drain_start)
+        beat_drain <= 1'b1;
+      else if (out_free)
+        beat_drain <= draining;
     end
   end
 

@@ -3,6 +3,7 @@
 module srad_axis_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        flush,
   input  logic        output_enable_next,
 
@@ -23,18 +24,19 @@ module srad_axis_out (
 
   // Volume accounting
   input  logic        volume_opened,
-  output logic        volume_done,
   output logic [15:0] volumes,
   output logic        abandoned
 );
 
   logic        main_volume_end;
+  logic        present;
   logic        spare_valid;
   logic [63:0] spare_data;
   logic        spare_first;
   logic        spare_last;
   logic        spare_volume_end;
   logic        volume_taken;
+  logic        volume_done;
   logic [7:0]  in_flight;
   logic [7:0]  in_flight_next;
 
@@ -44,9 +46,21 @@ module srad_axis_out (
   // Power-down empties the spare entry, but a beat already on m_axis stays
   // until it is taken, as the stream protocol asks. No new beat is presented
   // from the cycle in which the partitions leave ON.
+  assign present = output_enable_next && !flush && (m_axis_tready || !m_axis_tvalid);
+
+  // Drop the valid on the reset pin itself, a cycle before the rest of the
+  // top sees its registered copy, so no beat is offered during rst_n
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n)
+      m_axis_tvalid <= 1'b0;
+    else if (present)
+      m_axis_tvalid <= spare_valid || word_valid;
+    else if (m_axis_tready)
+      m_axis_tvalid <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tvalid    <= 1'b0;
       m_axis_tdata     <= '0;
       m_axis_tlast     <= 1'b0;
       m_axis_tuser     <= 1'b0;
@@ -59,27 +73,20 @@ module srad_axis_out (
     end else if (flush) begin
       spare_valid     <= 1'b0;
       main_volume_end <= 1'b0;
-      if (m_axis_tready)
-        m_axis_tvalid <= 1'b0;
-    end else if (!output_enable_next) begin
-      if (m_axis_tready)
-        m_axis_tvalid <= 1'b0;
-    end else if (m_axis_tready || !m_axis_tvalid) begin
+    end else if (present) begin
       if (spare_valid) begin
-        m_axis_tvalid   <= 1'b1;
         m_axis_tdata    <= spare_data;
         m_axis_tlast    <= spare_last;
         m_axis_tuser    <= spare_first;
         main_volume_end <= spare_volume_end;
         spare_valid     <= 1'b0;
       end else begin
-        m_axis_tvalid   <= word_valid;
         m_axis_tdata    <= word_data;
         m_axis_tlast    <= word_last;
         m_axis_tuser    <= word_first;
         main_volume_end <= word_volume_end;
       end
-    end else if (word_valid && !spare_valid) begin
+    end else if (output_enable_next && word_valid && !spare_valid) begin
       spare_valid      <= 1'b1;
       spare_data       <= word_data;
       spare_first      <= word_first;
@@ -110,7 +117,7 @@ module srad_axis_out (
     end
   end
 
-  a_stream_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_stream_held: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     (m_axis_tvalid && !m_axis_tready) |=> (m_axis_tvalid
       && $stable({m_axis_tdata, m_axis_tlast, m_axis_tuser})));
   a_in_flight_positive: assert property (@(posedge clk) disable iff (!rst_n)

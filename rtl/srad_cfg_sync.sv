@@ -59,6 +59,8 @@ module srad_cfg_sync (
   logic                   commit_ack_ring;
   logic                   commit_req_clk;
   logic                   commit_ack;
+  logic [1:0]             request_filled;
+  logic                   request_armed;
   logic [CONFIG_BITS-1:0] shadow_set;
   logic [CONFIG_BITS-1:0] hold_set;
   logic [CONFIG_BITS-1:0] committed_set;
@@ -171,15 +173,30 @@ module srad_cfg_sync (
   assign commit_busy = commit_pending || commit_state != COMMIT_IDLE;
 
   // Take the committed set, clk side
+  // For two cycles after rst_n the request synchroniser still shows its
+  // reset value, so request_filled marks the first sample of the ring side.
+  // A commit is copied only once such a sample has shown the request low.
+  // A request already high when rst_n ended, from a commit in flight or from
+  // a ring side not yet out of its own reset, is acknowledged without the
+  // copy, so the ring side's handshake still completes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      committed_set <= reset_set;
-      commit_ack    <= 1'b0;
-    end else if (commit_req_clk && !commit_ack) begin
-      committed_set <= hold_set;
-      commit_ack    <= 1'b1;
-    end else if (!commit_req_clk && commit_ack) begin
-      commit_ack <= 1'b0;
+      request_filled <= '0;
+      request_armed  <= 1'b0;
+      committed_set  <= reset_set;
+      commit_ack     <= 1'b0;
+    end else begin
+      request_filled <= {request_filled[0], 1'b1};
+      if (request_filled[1]) begin
+        if (!commit_req_clk) begin
+          request_armed <= 1'b1;
+          commit_ack    <= 1'b0;
+        end else if (!commit_ack) begin
+          commit_ack <= 1'b1;
+          if (request_armed)
+            committed_set <= hold_set;
+        end
+      end
     end
   end
 

@@ -35,7 +35,6 @@ module srad_pwr_seq (
   logic       rail_en_q;
   logic       pwr_ack_q;
   logic       clamp_open_q;
-  logic       test_mode_n;
 
   // Synchronise the handshake inputs
   // rail_good resets to 1, so OFF is left only on a sample taken after rst_n
@@ -126,8 +125,6 @@ module srad_pwr_seq (
   assign engine_on_next = state_next == ON;
 
   // Test-mode gates, kept cells so that scan shifting never moves the rail
-  assign test_mode_n = ~test_mode;
-
   OR2x2_ASAP7_75t_L u_test_rail_en (
     .A (rail_en_q),
     .B (test_mode),
@@ -140,11 +137,13 @@ module srad_pwr_seq (
     .Y (clamp_pass)
   );
 
-  // Hold the acknowledge while test_mode is 1
-  DHLx1_ASAP7_75t_L u_test_pwr_ack (
-    .CLK (test_mode_n),
-    .D   (pwr_ack_q),
-    .Q   (pm_pwr_ack)
+  // Force the acknowledge high while test_mode is 1
+  // Test starts only with the partitions powered, so the acknowledge is
+  // already 1 and keeps that value.
+  OR2x2_ASAP7_75t_L u_test_pwr_ack (
+    .A (pwr_ack_q),
+    .B (test_mode),
+    .Y (pm_pwr_ack)
   );
 
   // Check the sequencing invariants

@@ -3,8 +3,6 @@
 module srad_stats (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        flush,
-  input  logic        volume_done,
 
   // Beats taken into staging
   input  logic        take,
@@ -28,8 +26,6 @@ module srad_stats (
   output logic [15:0] measured,
   output logic        measured_valid
 );
-
-  localparam int HISTORY_DEPTH = 32;
 
   typedef enum logic [2:0] {
     IDLE      = 3'd0,
@@ -116,20 +112,8 @@ module srad_stats (
   logic        load_subtract;
   logic        load_divide;
   logic        start;
-  logic        skip;
   logic        finish;
   logic [15:0] result;
-
-  logic [16:0] history [HISTORY_DEPTH];
-  logic [4:0]  history_write;
-  logic [4:0]  history_read;
-  logic [5:0]  history_count;
-  logic        push;
-  logic [16:0] pushed;
-  logic        committed_valid;
-  logic [15:0] committed;
-  logic        committed_valid_next;
-  logic [15:0] committed_next;
 
   // Mask the voxels of the beat against the box
   assign y     = index[7:3];
@@ -141,7 +125,7 @@ module srad_stats (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       valid1 <= 1'b0;
       first1 <= 1'b0;
       last1  <= 1'b0;
@@ -162,7 +146,7 @@ module srad_stats (
 
   // Square each voxel in two steps, from products of its 6-bit halves
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       valid2 <= 1'b0;
       first2 <= 1'b0;
       last2  <= 1'b0;
@@ -190,7 +174,7 @@ module srad_stats (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       valid3 <= 1'b0;
       first3 <= 1'b0;
       last3  <= 1'b0;
@@ -213,7 +197,7 @@ module srad_stats (
 
   // Add the squares of the beat
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       valid4      <= 1'b0;
       first4      <= 1'b0;
       last4       <= 1'b0;
@@ -234,13 +218,13 @@ module srad_stats (
 
   // Accumulate the volume
   // The sum of squares adds its low 26 bits a cycle ahead of the carry into
-  // the high bits. Partial volumes that were flushed never end; the next
-  // first beat restarts the sums.
+  // the high bits. The beats of a volume abandoned at power-down still run
+  // through and are never ended; the next first beat restarts the sums.
   assign square_low_next = {1'b0, square_low} + {1'b0, square_sum4};
   assign square_total    = {square_high + 17'(square_carry), square_low};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       end5          <= 1'b0;
       cut5          <= 1'b0;
       count_nonzero <= 1'b0;
@@ -276,8 +260,7 @@ module srad_stats (
     end
   end
 
-  assign scale_ready = !last1 && !last2 && !last3 && !last4 && !end5 && state == IDLE
-                       && history_count < 6'(HISTORY_DEPTH);
+  assign scale_ready = !last1 && !last2 && !last3 && !last4 && !end5 && state == IDLE;
 
   // Compute n*S2 - S1*S1 and divide by S1*S1, a bit at a time
   // Both products run side by side by shift and add, a step every two
@@ -285,7 +268,6 @@ module srad_stats (
   // of S1*S1 and the 63-bit subtracts of the division are split at bit 16
   // and bit 32, so no carry runs further than 33 bits in a cycle.
   assign start = end5 && !cut5 && count_nonzero && sum_nonzero;
-  assign skip  = end5 && !start;
 
   assign sum_a  = {1'b0, wide_a[63:43]} + (wide_a[0] ? {2'd0, multiplicand_n} : 22'd0);
   assign low_b  = {1'b0, wide_b[46:31]} + (wide_b[0] ? {1'b0, multiplicand_s1[15:0]} : 17'd0);
@@ -304,7 +286,7 @@ module srad_stats (
   assign difference      = {high_difference[30:0], low_kept};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       state           <= IDLE;
       step            <= '0;
       phase           <= 1'b0;
@@ -384,7 +366,7 @@ module srad_stats (
 
   // Step the wide operand
   always_ff @(posedge clk) begin
-    if (!rst_n || flush)
+    if (!rst_n)
       wide_a <= '0;
     else if (state == IDLE && start)
       wide_a <= {21'd0, square_total};
@@ -396,57 +378,19 @@ module srad_stats (
       wide_a <= no_borrow ? {difference, 1'b0} : {minuend, 1'b0};
   end
 
-  // Keep the measured scale and the history that undoes it at power-down
-  // A volume abandoned at power-down must leave the scale as it was after
-  // the last volume that was fully output. The scale after each volume is
-  // kept in order until that volume's last beat leaves m_axis, and a flush
-  // returns to the last one taken out.
+  // Keep the measured scale
+  // A power-down never touches it, because a volume whose last beat was
+  // accepted is measured even when its output is later discarded.
   assign finish = phase && ((state == SATURATE && no_borrow) || (state == DIVIDE && step == 6'd15));
   assign result = state == SATURATE ? 16'hFFFF : {quotient, no_borrow};
-  assign push   = finish || skip;
-  assign pushed = finish ? {1'b1, result} : {measured_valid, measured};
-
-  assign committed_valid_next = volume_done ? history[history_read][16] : committed_valid;
-  assign committed_next       = volume_done ? history[history_read][15:0] : committed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      measured        <= '0;
-      measured_valid  <= 1'b0;
-      committed       <= '0;
-      committed_valid <= 1'b0;
-      history_write   <= '0;
-      history_read    <= '0;
-      history_count   <= '0;
-    end else if (flush) begin
-      measured        <= committed_next;
-      measured_valid  <= committed_valid_next;
-      committed       <= committed_next;
-      committed_valid <= committed_valid_next;
-      history_write   <= '0;
-      history_read    <= '0;
-      history_count   <= '0;
-    end else begin
-      if (finish) begin
-        measured       <= result;
-        measured_valid <= 1'b1;
-      end
-      committed       <= committed_next;
-      committed_valid <= committed_valid_next;
-      if (push)
-        history_write <= history_write + 5'd1;
-      if (volume_done)
-        history_read <= history_read + 5'd1;
-      history_count <= history_count + 6'(push) - 6'(volume_done);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int i = 0; i < HISTORY_DEPTH; i++)
-        history[i] <= '0;
-    end else if (push && !flush) begin
-      history[history_write] <= pushed;
+      measured       <= '0;
+      measured_valid <= 1'b0;
+    end else if (finish) begin
+      measured       <= result;
+      measured_valid <= 1'b1;
     end
   end
 
@@ -455,7 +399,5 @@ module srad_stats (
     (take && last) |-> scale_ready);
   a_remainder_fits: assert property (@(posedge clk) disable iff (!rst_n)
     state == DIVIDE |-> !wide_a[63]);
-  a_history_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    volume_done |-> history_count != 6'd0 || flush);
 
 endmodule

@@ -43,6 +43,9 @@ module srad_top
 
   localparam int VOXEL_WIDTH = 12 * LANES;
 
+  // Registered reset of the clk domain
+  logic        clk_rst_n;
+
   // Ring-side configuration and status
   logic        commit_request;
   logic        commit_busy;
@@ -93,6 +96,8 @@ module srad_top
   logic        beat_first;
   logic        beat_end;
   logic        beat_pad;
+  logic        beat_drain;
+  logic        stage_beat_valid;
   logic        snap_fixed_scale;
   logic [8:0]  snap_planes;
   logic [7:0]  snap_step;
@@ -130,7 +135,6 @@ module srad_top
   logic        word_first;
   logic        word_last;
   logic        word_volume_end;
-  logic        volume_done;
   logic [15:0] volumes;
   logic        abandoned;
 
@@ -139,7 +143,7 @@ module srad_top
   logic                   link_ready  [5];
   logic [VOXEL_WIDTH-1:0] link_voxels [5];
   logic                   link_first  [5];
-  logic                   link_last   [5];
+  logic                   link_last   [4];
   logic [8:0]             link_planes [5];
   logic [7:0]             link_step   [4];
   logic [71:0]            link_k1     [4];
@@ -160,7 +164,23 @@ module srad_top
   logic [7:0]             unused_last_step;
   logic [71:0]            unused_last_k1;
   logic [71:0]            unused_last_k2;
+
+  // Scan chain ends ahead of the scan_en gates
+  logic [36:0]            chain_end;
+  logic [4:0]             scan_tail;
   logic                   unused_scan_in;
+
+  // Register the reset pin once before it fans out
+  // The pin is far from the output strip, so the clk domain takes this copy
+  // and gets a whole cycle for its reset tree. The sequencer and the
+  // s_axis_tready and m_axis_tvalid flip-flops also take the pin itself,
+  // because they must answer in the first cycle of rst_n.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      clk_rst_n <= 1'b0;
+    else
+      clk_rst_n <= 1'b1;
+  end
 
   // Register ring
   srad_ring_node u_ring_node (
@@ -213,7 +233,7 @@ module srad_top
     .abandoned_seen     (abandoned_seen),
     .powered            (powered),
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (clk_rst_n),
     .cfg_fixed_scale    (cfg_fixed_scale),
     .cfg_planes         (cfg_planes),
     .cfg_step           (cfg_step),
@@ -232,7 +252,7 @@ module srad_top
     .pwr_ack            (pm_pwr_ack)
   );
 
-  // Power sequencer and test-mode gates
+  // Power sequencer and test-mode gates, reset from the pin itself
   srad_pwr_seq u_pwr_seq (
     .clk                    (clk),
     .rst_n                  (rst_n),
@@ -252,7 +272,8 @@ module srad_top
   // Input stream and framing
   srad_axis_in u_axis_in (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (clk_rst_n),
+    .port_rst_n         (rst_n),
     .accept_enable      (engine_on),
     .accept_enable_next (engine_on_next),
     .flush              (abandon),
@@ -280,6 +301,7 @@ module srad_top
     .beat_first         (beat_first),
     .beat_end           (beat_end),
     .beat_pad           (beat_pad),
+    .beat_drain         (beat_drain),
     .snap_fixed_scale   (snap_fixed_scale),
     .snap_planes        (snap_planes),
     .snap_step          (snap_step),
@@ -295,12 +317,10 @@ module srad_top
     .volume_opened      (volume_opened)
   );
 
-  // Region statistics
+  // Region statistics, which also take the beats drained at power-down
   srad_stats u_stats (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .flush          (abandon),
-    .volume_done    (volume_done),
+    .rst_n          (clk_rst_n),
     .take           (beat_valid && beat_ready),
     .voxels         (beat_voxels),
     .index          (beat_index),
@@ -320,11 +340,13 @@ module srad_top
   );
 
   // Input staging
+  assign stage_beat_valid = beat_valid && !beat_drain;
+
   srad_stage_in u_stage_in (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (clk_rst_n),
     .flush               (abandon),
-    .beat_valid          (beat_valid),
+    .beat_valid          (stage_beat_valid),
     .beat_ready          (beat_ready),
     .beat_voxels         (beat_voxels),
     .beat_index          (beat_index),
@@ -359,7 +381,7 @@ module srad_top
   // Scale schedule, which drives the header of link 0
   srad_sched u_sched (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (clk_rst_n),
     .flush         (abandon),
     .start         (sched_start),
     .planes        (sched_planes),
@@ -486,7 +508,8 @@ module srad_top
     .scan_out   (partition_scan_out[2])
   );
 
-  // The last partition's header has no reader, so it is left open
+  // The last partition's header has no reader, so it is left open and has
+  // no clamp
   srad_iter u_iter3 (
     .clk        (partition_clk[3]),
     .rst_n      (partition_rst_n),
@@ -521,7 +544,7 @@ module srad_top
                 partition_out_k1[0], partition_out_k2[0], partition_in_ready[0],
                 partition_scan_out[0]}),
     .data_out ({link_valid[1], link_voxels[1], link_first[1], link_last[1], link_planes[1],
-                link_step[1], link_k1[1], link_k2[1], link_ready[0], scan_out[12:5]})
+                link_step[1], link_k1[1], link_k2[1], link_ready[0], chain_end[12:5]})
   );
 
   srad_clamp #(.WIDTH(VOXEL_WIDTH + 173)) u_clamp1 (
@@ -531,7 +554,7 @@ module srad_top
                 partition_out_k1[1], partition_out_k2[1], partition_in_ready[1],
                 partition_scan_out[1]}),
     .data_out ({link_valid[2], link_voxels[2], link_first[2], link_last[2], link_planes[2],
-                link_step[2], link_k1[2], link_k2[2], link_ready[1], scan_out[20:13]})
+                link_step[2], link_k1[2], link_k2[2], link_ready[1], chain_end[20:13]})
   );
 
   srad_clamp #(.WIDTH(VOXEL_WIDTH + 173)) u_clamp2 (
@@ -541,32 +564,50 @@ module srad_top
                 partition_out_k1[2], partition_out_k2[2], partition_in_ready[2],
                 partition_scan_out[2]}),
     .data_out ({link_valid[3], link_voxels[3], link_first[3], link_last[3], link_planes[3],
-                link_step[3], link_k1[3], link_k2[3], link_ready[2], scan_out[28:21]})
+                link_step[3], link_k1[3], link_k2[3], link_ready[2], chain_end[28:21]})
   );
 
-  srad_clamp #(.WIDTH(VOXEL_WIDTH + 21)) u_clamp3 (
+  // Clamp what the top reads of the last partition
+  // out_last of u_iter3 is read only by an assertion in output staging, so
+  // it has no clamp and goes there straight. Synthesis would remove a clamp
+  // whose output nothing reads.
+  srad_clamp #(.WIDTH(VOXEL_WIDTH + 20)) u_clamp3 (
     .pass     (clamp_pass),
     .data_in  ({partition_out_valid[3], partition_out_voxels[3], partition_out_first[3],
-                partition_out_last[3], partition_out_planes[3], partition_in_ready[3],
-                partition_scan_out[3]}),
-    .data_out ({link_valid[4], link_voxels[4], link_first[4], link_last[4], link_planes[4],
-                link_ready[3], scan_out[36:29]})
+                partition_out_planes[3], partition_in_ready[3], partition_scan_out[3]}),
+    .data_out ({link_valid[4], link_voxels[4], link_first[4], link_planes[4], link_ready[3],
+                chain_end[36:29]})
   );
 
-  // Tie off the top's own chains, which are stitched in the layout
-  assign scan_out[4:0]  = 5'd0;
+  // Tie the ends of the top's own chains
+  // The layout's stitch connects each chain's last flip-flop to the A pin of
+  // its gate in u_scan_gate in place of these ties.
+  assign scan_tail[0] = 1'b0;
+  assign scan_tail[1] = 1'b0;
+  assign scan_tail[2] = 1'b0;
+  assign scan_tail[3] = 1'b0;
+  assign scan_tail[4] = 1'b0;
+
+  assign chain_end[4:0] = scan_tail;
   assign unused_scan_in = ^scan_in[4:0];
+
+  // Gate every scan output with scan_en
+  srad_scan_gate #(.WIDTH(37)) u_scan_gate (
+    .scan_en   (scan_en),
+    .chain_end (chain_end),
+    .scan_out  (scan_out)
+  );
 
   // Output staging
   srad_stage_out u_stage_out (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (clk_rst_n),
     .flush           (abandon),
     .link_valid      (link_valid[4]),
     .link_ready      (link_ready[4]),
     .link_voxels     (link_voxels[4]),
     .link_first      (link_first[4]),
-    .link_last       (link_last[4]),
+    .link_last       (partition_out_last[3]),
     .link_planes     (link_planes[4]),
     .word_valid      (word_valid),
     .word_ready      (word_ready),
@@ -579,7 +620,8 @@ module srad_top
   // Output stream
   srad_axis_out u_axis_out (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (clk_rst_n),
+    .port_rst_n         (rst_n),
     .flush              (abandon),
     .output_enable_next (engine_on_next),
     .word_valid         (word_valid),
@@ -594,7 +636,6 @@ module srad_top
     .m_axis_tlast       (m_axis_tlast),
     .m_axis_tuser       (m_axis_tuser),
     .volume_opened      (volume_opened),
-    .volume_done        (volume_done),
     .volumes            (volumes),
     .abandoned          (abandoned)
   );

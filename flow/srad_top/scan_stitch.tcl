@@ -108,6 +108,15 @@ proc net_of {pin name} {
   return $net
 }
 
+# Find the scan_out gates by name, whatever escaping the database keeps
+set scan_gates [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_scan_gate\.g_bit\[([0-9]+)\]\.u_gate$} $name -> bit]} {
+    dict set scan_gates $bit $inst
+  }
+}
+
 set chain_file [open $build_dir/scan_chains.txt w]
 dict for {clock chains} $scan_clock_chains {
   if {![dict exists $domains $clock]} {
@@ -150,33 +159,17 @@ dict for {clock chains} $scan_clock_chains {
       puts $chain_file "$chain $clock [$inst getName]"
     }
 
-    # Drive the chain's output port through the buffer that synthesis left on
-    # its tied-off value, or through a new one
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set driver {}
-    foreach pin [$out_net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
+    # End the chain on the A pin of its scan_out gate, in place of the tie
+    # that the RTL leaves there. The gate passes the chain only while
+    # scan_en is 1.
+    if {![dict exists $scan_gates $chain]} {
+      error "scan: no scan_out gate u_scan_gate.g_bit\[$chain\].u_gate for chain $chain"
     }
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-      set input [$driver findITerm A]
-      $input disconnect
-      $input connect $previous
-      $driver setDoNotTouch 1
-    } else {
-      if {$driver ne ""} {
-        foreach pin [$driver getITerms] {
-          if {[$pin getNet] eq $out_net} {
-            $pin disconnect
-          }
-        }
-      }
-      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $out_net
-      $buffer setDoNotTouch 1
-    }
+    set gate [dict get $scan_gates $chain]
+    set gate_input [$gate findITerm A]
+    $gate_input disconnect
+    $gate_input connect $previous
+    $gate setDoNotTouch 1
     puts "scan: chain $chain on $clock, [llength $members] flip-flops, ends on [lindex $members end 1]"
   }
 }
