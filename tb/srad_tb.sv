@@ -153,6 +153,7 @@ module srad_tb;
   bit permission [MAX_VOLUMES];
   bit source_done [MAX_VOLUMES];
   bit volume_started [MAX_VOLUMES];
+  int volume_beats [MAX_VOLUMES];
   longint tuser_cycle [MAX_VOLUMES];
 
   // tlast errors of the frame run, sent once the flag allows
@@ -613,6 +614,7 @@ module srad_tb;
   // Write a full register set, commit it and wait for COMMIT_BUSY to clear
   // FIXED_SCALE is written before the commit, because the contract leaves open whether one write may do both.
   longint commit_done_cycle = 0;
+  longint commit_sent_cycle = 0;
   int commit_ring_cycles = 0;
 
   task automatic commit_settings(input settings_t s, input string label);
@@ -648,6 +650,56 @@ module srad_tb;
     commit_done_cycle = cycle;
     ring_release();
     note($sformatf("committed %s: %s", label, settings_text(s)));
+  endtask
+
+  // Commit with the wrong plane count and step, then write the right ones and commit again while
+  // the first commit is in flight. The second COMMIT must be kept and must take the shadow set as
+  // it is when the first completes.
+  task automatic commit_twice(input settings_t s, input string label);
+    settings_t decoy;
+    logic [15:0] value;
+    longint start;
+    decoy = s;
+    decoy.planes = (s.planes + 16'd3) & 16'h000f;
+    decoy.step = s.step ^ 16'h0055;
+    ring_acquire();
+    fill_settings_batch(decoy);
+    batch_header[10] = request_header(CMD_WRITE, REG_CTRL);
+    batch_data[10] = (s.ctrl & 16'hfffe) | 16'h0001;
+    batch_header[11] = request_header(CMD_WRITE, REG_PLANES);
+    batch_data[11] = s.planes;
+    batch_header[12] = request_header(CMD_WRITE, REG_STEP);
+    batch_data[12] = s.step;
+    batch_header[13] = request_header(CMD_WRITE, REG_CTRL);
+    batch_data[13] = (s.ctrl & 16'hfffe) | 16'h0001;
+    batch_header[14] = request_header(CMD_READ, REG_STATUS);
+    batch_data[14] = 16'h0000;
+    ring_batch(15, 1'b0, 1'b1);
+    commit_sent_cycle = cycle;
+    shadow = s;
+    if (batch_reply[14][BUSY_BIT] !== 1'b1) begin
+      fail($sformatf("commit %s: STATUS reads %04h after the second commit, COMMIT_BUSY not set", label,
+                     batch_reply[14]));
+    end
+    ring_release();
+
+    // Poll twice, apart, in case the flag drops between the two commits
+    for (int round = 0; round < 2; round++) begin
+      start = ring_cycle;
+      forever begin
+        ring_read(REG_STATUS, value);
+        if (value[BUSY_BIT] === 1'b0) begin
+          break;
+        end
+        if (ring_cycle - start > COMMIT_LIMIT) begin
+          fail($sformatf("commit %s: COMMIT_BUSY still set after %0d ring cycles", label, COMMIT_LIMIT));
+          break;
+        end
+      end
+      repeat (20) @(posedge ring_clk);
+    end
+    commit_done_cycle = cycle;
+    note($sformatf("committed %s over a commit in flight: %s", label, settings_text(s)));
   endtask
 
   // Check every register against its reset value
@@ -881,6 +933,9 @@ module srad_tb;
         accepted = (rst_n === 1'b1 && s_axis_tready === 1'b1);
         if (accepted) begin
           last_progress_cycle = cycle;
+          if (from_case) begin
+            volume_beats[label]++;
+          end
           if (from_case && sent == 0) begin
             volume_started[label] = 1'b1;
             tuser_cycle[label] = cycle;
@@ -979,6 +1034,7 @@ module srad_tb;
 
   // Monitor of reset state, unknowns, the AXI hold rule and the power sequence
   bit previous_reset = 1'b0;
+  bit second_reset_edge = 1'b0;
   bit previous_valid = 1'b0;
   bit previous_ready = 1'b0;
   logic [65:0] previous_beat = '0;
@@ -1041,6 +1097,15 @@ module srad_tb;
     end
 
     // Check the ports while the block is held in reset
+    if (previous_reset && second_reset_edge) begin
+      if ({m_axis_tdata, m_axis_tlast, m_axis_tuser} !== '0) begin
+        fail($sformatf("during rst_n: m_axis_tdata %h tlast %b tuser %b, expected 0", m_axis_tdata, m_axis_tlast,
+                       m_axis_tuser));
+      end
+    end
+    if (scan_out !== '0) begin
+      fail($sformatf("scan_out %h with scan_en 0", scan_out));
+    end
     if (previous_reset) begin
       if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || pm_rail_en !== 1'b0
           || pm_pwr_ack !== 1'b0) begin
@@ -1124,6 +1189,7 @@ module srad_tb;
     end
 
     // Keep this edge for the next
+    second_reset_edge = previous_reset && in_reset;
     previous_reset = in_reset;
     previous_valid = (m_axis_tvalid === 1'b1);
     previous_ready = (m_axis_tready === 1'b1);
@@ -1144,8 +1210,8 @@ module srad_tb;
       @(posedge ring_clk);
       if (ring_monitor_started) begin
         if (ring_previous_reset) begin
-          if (ring_out_valid !== 1'b0) begin
-            fail($sformatf("ring_out_valid %b during ring_rst_n", ring_out_valid));
+          if (ring_out_valid !== 1'b0 || ring_out_data !== 16'h0000) begin
+            fail($sformatf("ring_out_valid %b ring_out_data %h during ring_rst_n", ring_out_valid, ring_out_data));
           end
         end else if (ring_out_valid !== ring_previous_valid) begin
           fail($sformatf("ring_out_valid %b one cycle after ring_in_valid %b", ring_out_valid,
@@ -1470,18 +1536,27 @@ module srad_tb;
       end
       note($sformatf("volume %0d started (%0d planes, kind %0d)", v, vol_planes[v], vol_kind[v]));
 
+      // A tuser beat that cuts a volume short opens its own volume only after the padding, and the
+      // port takes one more beat meanwhile. Wait for the third beat before the next commit.
+      if (v > 0 && vol_kind[v - 1] == KIND_CUT) begin
+        while (volume_beats[v] < 3 && !source_done[v]) begin
+          clk_wait(1);
+        end
+      end
+
       // Commit the next volume inside the window between this tuser and its leaving staging
-      if (v + 1 < volume_count && vol_reset_before[v + 1] == 0) begin
+      if (v + 1 < volume_count && vol_reset_before[v + 1] == 0 && test_is("commit")) begin
+        commit_twice(case_settings(v + 1), $sformatf("volume %0d", v + 1));
+        early_commit[v + 1] = 1'b1;
+        note($sformatf("volume %0d settings sent %0d cycles after volume %0d's tuser", v + 1,
+                       commit_sent_cycle - tuser_cycle[v], v));
+        if (commit_sent_cycle - tuser_cycle[v] > PLANE_CYCLES) begin
+          fail($sformatf("commit of volume %0d sent %0d cycles after the tuser, outside the staging window",
+                         v + 1, commit_sent_cycle - tuser_cycle[v]));
+        end
+      end else if (v + 1 < volume_count && vol_reset_before[v + 1] == 0) begin
         commit_settings(case_settings(v + 1), $sformatf("volume %0d", v + 1));
         early_commit[v + 1] = 1'b1;
-        if (test_is("commit")) begin
-          note($sformatf("volume %0d settings committed %0d cycles after volume %0d's tuser", v + 1,
-                         commit_done_cycle - tuser_cycle[v], v));
-          if (commit_done_cycle - tuser_cycle[v] > PLANE_CYCLES) begin
-            fail($sformatf("commit of volume %0d ended %0d cycles after the tuser, outside the staging window",
-                           v + 1, commit_done_cycle - tuser_cycle[v]));
-          end
-        end
       end
 
       // Framing checks after a cut-short volume
@@ -1746,7 +1821,7 @@ module srad_tb;
     e = expect_volume(FROM_PROBE, base, 1, probe_count);
     clk_wait(1);
     send_stream(1'b0, base, PLANE_BEATS, probe_count, 1'b1);
-    for (int i = 0; i < STATUS_LIMIT / 3; i++) begin
+    for (int i = 0; i < 8; i++) begin
       ring_read(REG_SCALE_MEAS, value);
       if (value == 16'(scale_a)) begin
         break;
@@ -2063,6 +2138,7 @@ module srad_tb;
       permission[v] = 1'b0;
       source_done[v] = 1'b0;
       volume_started[v] = 1'b0;
+      volume_beats[v] = 0;
       early_commit[v] = 1'b0;
       tuser_cycle[v] = -1;
       case_expect[v] = -1;
