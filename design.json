@@ -85,7 +85,8 @@
   "model": "model/srad_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "srad_iter"
   ],
   "platform": "asap7",
   "flow": {
