@@ -60,7 +60,8 @@ First review
        through the sequencer dropped ``VDD_SRAD``.
      - ``test_mode`` forces ``pm_rail_en`` to 1 and holds ``pm_pwr_ack``
        through kept gates; test starts only after power-up.
-     - scan shift simulation (not yet written)
+     - scan shift simulation of the routed netlists (``make check-scan-shift``),
+       which flushes every chain with ``pm_rail_en`` held at 1
    * - DR-6
      - medium
      - A commit between a volume's ``tuser`` beat and its leaving staging
@@ -77,7 +78,9 @@ First review
        cycles.
      - A 32 x 8-bit conductance line buffer, so each conductance macro is
        read once per word step.
-     - partition simulation at ``LANES`` = 1 and 3 outside sign-off
+     - partition simulation at ``LANES`` = 1, 2 and 3 outside sign-off (run
+       record of the partition's synthesis); RTL assertion of one access per
+       conductance macro a cycle
    * - DR-8
      - high
      - Sign-off added the specification's SRAM power to the fakeram
@@ -131,7 +134,8 @@ Second review
        collapsing rail.
      - OFF is left only once the refilled ``pm_rail_good`` synchroniser
        shows the rail low.
-     - bench run ``reset_clk``
+     - bench run ``reset_clk`` (a rail model that follows ``pm_rail_en``
+       over hundreds of cycles)
    * - R2-2
      - high
      - Volume A's last plane waited to step with the next volume's first

@@ -59,3 +59,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["in_last"]
+reason = "the partition frames the stream by its own beat and plane counts from the header; in_last is only checked against them by an assertion"

@@ -113,10 +113,15 @@ reason = "the power controller's handshake is asynchronous and passes srad_sync 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.commit_req", "u_cfg_sync.commit_ack", "u_cfg_sync.status_req", "u_cfg_sync.status_ack"]
-reason = "the commit and status handshakes between ring_clk and clk are four-phase and pass srad_sync on each side"
+from = ["u_cfg_sync.commit_req", "u_cfg_sync.commit_ack", "u_cfg_sync.status_req", "u_cfg_sync.status_ack", "u_pwr_seq.pwr_ack_q"]
+reason = "the commit and status handshakes between ring_clk and clk are four-phase and pass srad_sync on each side; STATUS.POWERED is a level that passes srad_sync into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.hold_set", "u_cfg_sync.hold_scale_meas", "u_cfg_sync.hold_volumes", "u_cfg_sync.hold_frame_error", "u_cfg_sync.hold_abandoned"]
 reason = "held configuration and status words, stable from before their handshake's request until after its acknowledge, taken only under the synchronised request"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "the top four bits of each 16-bit voxel slot are ignored on input, as the specification's stream format says"

@@ -170,6 +170,19 @@ dict for {clock chains} $scan_clock_chains {
     $gate_input disconnect
     $gate_input connect $previous
     $gate setDoNotTouch 1
+
+    # Drive the port through a buffer of its own, as every switching port needs
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set gate_output [$gate findITerm Y]
+    if {[$gate_output getNet] eq $out_net} {
+      $gate_output disconnect
+      set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+      $gate_output connect $gated
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $gated
+      [$buffer findITerm Y] connect $out_net
+      $buffer setDoNotTouch 1
+    }
     puts "scan: chain $chain on $clock, [llength $members] flip-flops, ends on [lindex $members end 1]"
   }
 }
