@@ -169,7 +169,6 @@ dict for {clock chains} $scan_clock_chains {
     set gate_input [$gate findITerm A]
     $gate_input disconnect
     $gate_input connect $previous
-    $gate setDoNotTouch 1
 
     # Drive the port through a buffer of its own, as every switching port needs
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -183,6 +182,7 @@ dict for {clock chains} $scan_clock_chains {
       [$buffer findITerm Y] connect $out_net
       $buffer setDoNotTouch 1
     }
+    $gate setDoNotTouch 1
     puts "scan: chain $chain on $clock, [llength $members] flip-flops, ends on [lindex $members end 1]"
   }
 }
