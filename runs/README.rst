@@ -525,6 +525,42 @@ views, so its figures are estimates too.
      - 0
      - n/r
      - +1,396 hold cells
+   * - I16
+     - iter
+     - rebuild of the partition from the committed flow (commit 1b7f82e), unchanged RTL
+     - GDS
+     - sign-off
+     - +87.3
+     - 0
+     - +8.1 FF
+     - 0
+     - 0
+     - 57.5%
+     - 22,778 placed
+   * - T-H10
+     - top
+     - top RTL fixes (scale rule, commit after reset, test gates, scan-out gating, registered reset) and scan-out port buffers (commit 6eeaf56)
+     - GDS
+     - sign-off
+     - +51.8
+     - 0
+     - +12.5 SS and FF
+     - n/r
+     - 0
+     - 57.8%
+     - 18,898 placed
+   * - T-H10
+     - top
+     - the same, both levels linked
+     - GDS
+     - flat
+     - +41.1
+     - 0
+     - +0.6 FF
+     - n/r
+     - 0
+     - \-
+     - \-
 
 Notes on the columns:
 
@@ -558,6 +594,7 @@ Records
 - `Partition placement <srad_iter_placement.rst>`_ (I05b to I08)
 - `Partition clock tree and hold <srad_iter_clock_tree.rst>`_ (I09, I10,
   I14, I15)
+- `Rebuild after the top's fixes <rebuild.rst>`_ (I16, T-H10)
 - `Partition power grid <srad_iter_power_grid.rst>`_ (I07, I10 to I13, I15)
 - `Partition routing and sign-off <srad_iter_routing_signoff.rst>`_ (I13 to
   I15, I15-ECO)
