@@ -132,6 +132,14 @@ def volume_spec(planes, **settings):
     return spec
 
 
+def one_plane_run(count):
+    """Return one-plane volumes whose settings differ from each neighbour's."""
+    return [volume_spec(1, looks=1 + i % 5, step=16 + 8 * (i % 7),
+                        sched=tuple(0x50 + 0x10 * ((i + 3 * lane) % 8)
+                                    for lane in range(4)))
+            for i in range(count)]
+
+
 CASES = {
     "workload": dict(junk=True, volumes=[
         volume_spec(6, looks=3, step=32),
@@ -143,6 +151,8 @@ CASES = {
     "stall": dict(junk=False, volumes=[
         volume_spec(8, looks=3),
         volume_spec(8, looks=2),
+        *one_plane_run(20),
+        volume_spec(36, looks=2, step=32),
     ]),
     "volumes": dict(junk=True, volumes=[
         volume_spec(1, looks=2, step=32),

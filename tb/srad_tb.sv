@@ -1672,9 +1672,9 @@ module srad_tb;
 
   // Stall run: output ready held low in mid-plane and near a volume boundary
   task automatic stall_script();
-    int plan_volume [3];
-    int plan_beat [3];
-    int plan_length [3];
+    int plan_volume [4];
+    int plan_beat [4];
+    int plan_length [4];
     int count;
     count = 0;
     for (int v = 0; v < volume_count && count < 3; v++) begin
@@ -1691,6 +1691,16 @@ module srad_tb;
         plan_volume[count] = v;
         plan_beat[count] = random_range(PLANE_BEATS, vol_planes[v] * PLANE_BEATS - 1);
         plan_length[count] = random_range(1200, 2400);
+        count++;
+      end
+    end
+
+    // Hold the output at the first one-plane volume, so that the ones behind it pile up in the partitions
+    for (int v = (count == 3) ? plan_volume[2] + 1 : volume_count; v < volume_count && count == 3; v++) begin
+      if (vol_planes[v] == 1) begin
+        plan_volume[count] = v;
+        plan_beat[count] = 0;
+        plan_length[count] = 4000;
         count++;
       end
     end
