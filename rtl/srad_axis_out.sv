@@ -117,10 +117,15 @@ module srad_axis_out (
     end
   end
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   a_stream_held: assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
     (m_axis_tvalid && !m_axis_tready) |=> (m_axis_tvalid
       && $stable({m_axis_tdata, m_axis_tlast, m_axis_tuser})));
   a_in_flight_positive: assert property (@(posedge clk) disable iff (!rst_n)
-    volume_done |-> in_flight != 8'd0 || volume_opened);
+    settled && volume_done |-> in_flight != 8'd0 || volume_opened);
 
 endmodule

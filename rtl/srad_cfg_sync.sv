@@ -252,10 +252,15 @@ module srad_cfg_sync (
     end
   end
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   // Check that held data never moves while the other side may copy it
   a_hold_set_stable: assert property (@(posedge ring_clk) disable iff (!ring_rst_n)
     (commit_req || commit_state == COMMIT_RELEASE) |=> $stable(hold_set));
   a_status_hold_stable: assert property (@(posedge clk) disable iff (!rst_n)
-    status_ack |=> $stable({hold_scale_meas, hold_volumes, hold_frame_error, hold_abandoned}));
+    settled && status_ack |=> $stable({hold_scale_meas, hold_volumes, hold_frame_error, hold_abandoned}));
 
 endmodule

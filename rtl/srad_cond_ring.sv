@@ -381,16 +381,21 @@ module srad_cond_ring #(
     end
   end
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   // Checks
   for (genvar m = 0; m < 2; m++) begin : g_check
     one_access: assert property (@(posedge clk) disable iff (!rst_n)
-      !(read_ce[m] && write_ce[m]));
+      settled |-> !(read_ce[m] && write_ce[m]));
   end
 
   capture_order: assert property (@(posedge clk) disable iff (!rst_n)
-    !(capture_in && capture_out));
+    settled |-> !(capture_in && capture_out));
 
   conductance_ready: assert property (@(posedge clk) disable iff (!rst_n)
-    en && fc_valid && fc_pass2 && fc_row != 6'd0 && !fc_b_last |-> late_valid);
+    settled && en && fc_valid && fc_pass2 && fc_row != 6'd0 && !fc_b_last |-> late_valid);
 
 endmodule

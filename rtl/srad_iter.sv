@@ -403,8 +403,13 @@ module srad_iter #(
     .out_k2        (out_k2)
   );
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   // Checks
   lanes_in_step: assert property (@(posedge clk) disable iff (!rst_n)
-    div_valid == {LANES{div_valid[0]}} && update_valid == {LANES{update_valid[0]}});
+    settled |-> div_valid == {LANES{div_valid[0]}} && update_valid == {LANES{update_valid[0]}});
 
 endmodule

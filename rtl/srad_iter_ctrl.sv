@@ -538,23 +538,28 @@ module srad_iter_ctrl #(
   assign next_k1     = set_k1[set_out][71:18];
   assign next_k2     = set_k2[set_out][71:18];
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   // Checks
   first_framing: assert property (@(posedge clk) disable iff (!rst_n)
-    beat_take |-> beat_first == volume_start);
+    settled && beat_take |-> beat_first == volume_start);
 
   last_framing: assert property (@(posedge clk) disable iff (!rst_n)
-    beat_take |-> beat_last == plane_end);
+    settled && beat_take |-> beat_last == plane_end);
 
   ring_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    3'(take_seq - release_seq) <= 3'd5);
+    settled |-> 3'(take_seq - release_seq) <= 3'd5);
 
   set_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    sets_used <= 3'd4 && !(header_taken && sets_used == 3'd0));
+    settled |-> sets_used <= 3'd4 && !(header_taken && sets_used == 3'd0));
 
   release_in_time: assert property (@(posedge clk) disable iff (!rst_n)
-    fetch_step_last |-> !release_pending);
+    settled && fetch_step_last |-> !release_pending);
 
   combined_ready: assert property (@(posedge clk) disable iff (!rst_n)
-    state == IDLE && has_b && !b_last |-> ahead >= 3'd1);
+    settled && state == IDLE && has_b && !b_last |-> ahead >= 3'd1);
 
 endmodule

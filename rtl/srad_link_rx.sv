@@ -120,11 +120,16 @@ module srad_link_rx #(
     end
   end
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   // Checks
   overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(skid_count == 2'd2 && skid_push && !skid_pop));
+    settled |-> !(skid_count == 2'd2 && skid_push && !skid_pop));
 
   take_when_empty: assert property (@(posedge clk) disable iff (!rst_n)
-    beat_take |-> beat_valid);
+    settled && beat_take |-> beat_valid);
 
 endmodule

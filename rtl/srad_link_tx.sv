@@ -154,8 +154,13 @@ module srad_link_tx #(
     end
   end
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   // Checks
   overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(push && out_valid && !out_ready && skid_valid));
+    settled |-> !(push && out_valid && !out_ready && skid_valid));
 
 endmodule

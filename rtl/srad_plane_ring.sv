@@ -286,19 +286,24 @@ module srad_plane_ring #(
     end
   end
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   // Checks
   for (genvar m = 0; m < MACROS; m++) begin : g_check
     one_access: assert property (@(posedge clk) disable iff (!rst_n)
-      !(read_ce[m] && write_ce[m]));
+      settled |-> !(read_ce[m] && write_ce[m]));
 
     write_free: assert property (@(posedge clk) disable iff (!rst_n)
-      write_ce[m] |-> !live[m]);
+      settled && write_ce[m] |-> !live[m]);
 
     read_live: assert property (@(posedge clk) disable iff (!rst_n)
-      read_ce[m] |-> live[m]);
+      settled && read_ce[m] |-> live[m]);
 
     release_live: assert property (@(posedge clk) disable iff (!rst_n)
-      release_slots[m] |-> live[m] && !read_ce[m]);
+      settled && release_slots[m] |-> live[m] && !read_ce[m]);
   end
 
 endmodule

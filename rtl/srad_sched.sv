@@ -130,9 +130,14 @@ module srad_sched (
     end
   end
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   a_taken_only_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
-    header_taken |-> header_valid);
+    settled && header_taken |-> header_valid);
   a_start_only_when_free: assert property (@(posedge clk) disable iff (!rst_n)
-    start |-> !busy && !header_valid);
+    settled && start |-> !busy && !header_valid);
 
 endmodule

@@ -392,20 +392,25 @@ module srad_stage_in
 
   assign header_taken = link_valid && link_ready && link_first;
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   // Check single access, header timing and the link rules
   for (genvar b = 0; b < 2; b++) begin : g_check
     a_one_access: assert property (@(posedge clk) disable iff (!rst_n)
-      !(write_hit[b] && read_hit[b]));
+      settled |-> !(write_hit[b] && read_hit[b]));
   end
   a_header_with_first: assert property (@(posedge clk) disable iff (!rst_n)
-    (link_valid && link_first) |-> header_valid);
+    settled && (link_valid && link_first) |-> header_valid);
   a_link_held: assert property (@(posedge clk) disable iff (!rst_n)
-    (link_valid && !link_ready && !flush) |=> (link_valid && $stable({link_voxels, link_first, link_last})));
+    settled && (link_valid && !link_ready && !flush) |=> (link_valid && $stable({link_voxels, link_first, link_last})));
   a_fifo_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    fifo_count + 3'(data_valid) <= 3'(FIFO_DEPTH));
+    settled |-> fifo_count + 3'(data_valid) <= 3'(FIFO_DEPTH));
   a_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    queue_count <= 4'(QUEUE_SLOTS));
+    settled |-> queue_count <= 4'(QUEUE_SLOTS));
   a_write_in_order: assert property (@(posedge clk) disable iff (!rst_n)
-    take |-> (beat_index == 8'd0 || occupied[write_select]));
+    settled && take |-> (beat_index == 8'd0 || occupied[write_select]));
 
 endmodule

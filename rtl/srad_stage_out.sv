@@ -287,18 +287,23 @@ module srad_stage_out
     end
   end
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   // Check single access, the gather bound and the partition's framing
   for (genvar b = 0; b < 2; b++) begin : g_check
     a_one_access: assert property (@(posedge clk) disable iff (!rst_n)
-      !(write_hit[b] && read_hit[b]));
+      settled |-> !(write_hit[b] && read_hit[b]));
   end
   a_gather_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    gather_count <= 4'(GATHER_SLOTS));
+    settled |-> gather_count <= 4'(GATHER_SLOTS));
   a_last_where_counted: assert property (@(posedge clk) disable iff (!rst_n)
-    accept |-> link_last == plane_end);
+    settled && accept |-> link_last == plane_end);
   a_first_at_plane_start: assert property (@(posedge clk) disable iff (!rst_n)
-    (accept && link_first) |-> plane_beat == 11'd0);
+    settled && (accept && link_first) |-> plane_beat == 11'd0);
   a_write_buffer_free: assert property (@(posedge clk) disable iff (!rst_n)
-    emit |-> !filled[word_select] && taken[word_select]);
+    settled && emit |-> !filled[word_select] && taken[word_select]);
 
 endmodule

@@ -394,10 +394,15 @@ module srad_stats (
     end
   end
 
+  // Skip the first edge of a run. A registered reset still holds its start
+  // value there, and Verilator reads a disable condition before the edge's
+  // nonblocking updates.
+  let settled = $past(1'b1);
+
   // Check the pacing that keeps one volume in the divider at a time
   a_one_volume_in_divider: assert property (@(posedge clk) disable iff (!rst_n)
-    (take && last) |-> scale_ready);
+    settled && (take && last) |-> scale_ready);
   a_remainder_fits: assert property (@(posedge clk) disable iff (!rst_n)
-    state == DIVIDE |-> !wide_a[63]);
+    settled && state == DIVIDE |-> !wide_a[63]);
 
 endmodule
