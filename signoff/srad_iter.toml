@@ -14,11 +14,15 @@ sdc = ["constraints/srad_iter.func.sdc"]
 name = "shift"
 sdc = ["constraints/srad_iter.shift.sdc"]
 
+# The SRAMs' views carry no power tables, so that the specification's fixed
+# figure under [power] is their whole power. The kit gives a typical view only.
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "build/kit/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { typical = "build/kit/fakeram7_256x32.lib" }
 
 # Port budgets: each side of a partition link gets 370 ps of the 970 ps
 # left after uncertainty, the channel's clamp and wire take the other 230 ps

@@ -1,4 +1,4 @@
-include = "signoff/srad_top.limits.toml"
+include = ["signoff/srad_top.limits.toml", "signoff/srad_top.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -15,11 +15,15 @@ sdc = ["constraints/srad_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/srad_top.shift.sdc"]
 
+# The SRAMs' views carry no power tables, so that the specification's fixed
+# figure under [power] is their whole power. The kit gives a typical view only.
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "build/kit/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
+lib = { typical = "build/kit/fakeram7_256x32.lib" }
 
 [[macro]]
 name = "srad_iter"
@@ -125,3 +129,13 @@ reason = "held configuration and status words, stable from before their handshak
 what = "unread_input"
 names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
 reason = "the top four bits of each 16-bit voxel slot are ignored on input, as the specification's stream format says"
+
+# The bump assignment and the supply feed points, committed as the flow
+# wrote them
+[[rebuilt]]
+committed = "power/srad_top.bumps.csv"
+built = "build/srad_top/bumps.csv"
+
+[[rebuilt]]
+committed = "signoff/srad_top.power.toml"
+built = "build/srad_top/power_sources.toml"
