@@ -175,12 +175,12 @@ clean-srad_iter:
 
 # Function checks of the sign-off on both levels. Each run gets its own
 # folder, since a run empties the one it writes.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_JOBS ?= 8
 
 ci-function:
 	signoff run signoff/srad_top.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_srad_top
-	signoff run signoff/srad_iter.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_srad_iter
+	signoff run signoff/srad_iter.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_srad_iter
 
 # CI: function checks, the partition through placement with its own checks
 # and equivalence, early sign-off of both levels, and the top's floorplan check
@@ -189,9 +189,41 @@ CI_TARGETS += srad_top-early srad_top-check
 .PHONY: ci ci-function signoff
 ci: ci-function $(CI_TARGETS)
 
+# SRAM views for sign-off, without the kit's power tables: the
+# specification's fixed figure per SRAM is their whole power
+KIT_VIEWS := $(foreach macro,fakeram_256x64 fakeram7_256x32,build/kit/$(macro).lib)
+
+.PHONY: kit-views
+kit-views:
+	@mkdir -p build/kit
+	@for macro in fakeram_256x64 fakeram7_256x32; do \
+	  python3 flow/common/macro_lib.py $(KIT_LIB_DIR)/$$macro.lib build/kit/$$macro.lib || exit 1; \
+	done
+
+ci-function srad_iter-early srad_top-early: kit-views
+
 # Whole sign-off: every level rebuilt to GDS, the command run on the
-# partition and then the top, and the project's own checks
-signoff: srad_iter srad_top
-	signoff run signoff/srad_iter.toml -j $(SIGNOFF_JOBS) --out build/signoff/srad_iter
-	signoff run signoff/srad_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/srad_top
-	$(MAKE) checks
+# partition and then the top, and the project's own checks. Every step runs
+# even after a failure, and the target fails if any of them did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: kit-views srad_iter srad_top
+	@status=0; \
+	signoff run signoff/srad_iter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/srad_iter || status=1; \
+	signoff run signoff/srad_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/srad_top || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) levels || status=1; \
+	exit $$status
+
+# Checks across the levels, from both sign-off reports and the flat timing
+.PHONY: levels levels-bad
+levels:
+	python3 flow/check/levels.py
+
+# The same on a flat summary with a hold miss, which must fail
+levels-bad:
+	@mkdir -p build/checks/levels_bad
+	@cp build/srad_top/flat/*.txt build/checks/levels_bad/
+	@sed -i 's/hold WNS [0-9.]*/hold WNS -3.0/' build/checks/levels_bad/func_FF.summary.txt
+	@! python3 flow/check/levels.py --flat build/checks/levels_bad

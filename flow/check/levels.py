@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+# Checks across the two levels
+#
+# Reads both levels' sign-off reports, the flat timing summaries and the
+# final netlists, and judges what neither level's sign-off sees alone.
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+IR_SHARE_PCT = 2.4
+IR_LIMIT_PCT = 3.0
+IR_POWER_FACTOR = 1.25
+UTILIZATION_TARGET_PCT = 54.0
+LEVEL_OFFSET_MAX_PS = 30.0
+SLVT_MAX_PCT = 35.0
+PARTITIONS = ["u_iter0", "u_iter1", "u_iter2", "u_iter3"]
+FLAT_RUNS = [f"{mode}_{corner}" for mode in ("func", "shift") for corner in ("SS", "TT", "FF")]
+
+failures = []
+
+
+def verdict(name, ok, detail):
+    print(f"levels {name}: {'PASS' if ok else 'FAIL'} {detail}")
+    if not ok:
+        failures.append(name)
+
+
+def load_report(path):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        verdict(f"report {path}", False, f"cannot be read ({error})")
+        return None
+
+
+def drops(report, path):
+    items = report.get("checks", {}).get("ir", {}).get("items", [])
+    found = {}
+    for item in items:
+        match = re.match(r"drop/(\S+)$", item.get("name", ""))
+        if not match:
+            continue
+        value = re.match(r"\s*([0-9.eE+-]+) %", item.get("text", ""))
+        if not value:
+            verdict(f"ir {path}", False, f"unparsed item {item}")
+            continue
+        found[match.group(1)] = float(value.group(1))
+    if not found:
+        verdict(f"ir {path}", False, "the report has no drop items")
+    return found
+
+
+def check_ir(iter_report, top_report, iter_path, top_path):
+    iter_drops = drops(iter_report, iter_path)
+    top_drops = drops(top_report, top_path)
+    if not iter_drops or not top_drops:
+        return
+
+    # Add the partition's own drop to the top's on the rails that reach it
+    for net in ("VDD_SRAD", "VSS", "VDD_AO"):
+        if net not in top_drops:
+            verdict(f"ir_sum/{net}", False, "no drop for this net in the top's report")
+            continue
+        inner = iter_drops.get(net, 0.0) if net != "VDD_AO" else 0.0
+        if net != "VDD_AO" and net not in iter_drops:
+            verdict(f"ir_sum/{net}", False, "no drop for this net in the partition's report")
+            continue
+        total = inner + top_drops[net]
+        scaled = total * IR_POWER_FACTOR
+        verdict(f"ir_sum/{net}", total <= IR_SHARE_PCT,
+                f"{inner:.3f} % in the partition + {top_drops[net]:.3f} % in the top = {total:.3f} % "
+                f"at workload power (at most {IR_SHARE_PCT}), {scaled:.3f} % at {IR_POWER_FACTOR} times "
+                f"(at most {IR_LIMIT_PCT})")
+
+
+def check_utilization(iter_report, iter_path):
+    # The target sizes the core at the floorplan, and the placement check
+    # judges it. The tree and the repairs come on top, and are shown here.
+    value = iter_report.get("figures", {}).get("utilisation_pct")
+    if value is None:
+        verdict("utilization/srad_iter", False, f"{iter_path} has no utilisation_pct")
+        return
+    print(f"levels utilization/srad_iter: note {value:.1f} % of the core after routing, for a core sized "
+          f"at {UTILIZATION_TARGET_PCT:.0f} % of the scan netlist")
+
+
+def check_flat(flat_dir):
+    for run in FLAT_RUNS:
+        path = os.path.join(flat_dir, f"{run}.summary.txt")
+        try:
+            with open(path) as handle:
+                line = handle.read().strip()
+        except OSError as error:
+            verdict(f"flat/{run}", False, f"missing summary ({error})")
+            continue
+        match = re.match(r"\S+ \S+ setup WNS (\S+) TNS (\S+) hold WNS (\S+) TNS (\S+) links setup (\S+) hold (\S+)$", line)
+        if not match:
+            verdict(f"flat/{run}", False, f"unparsed summary '{line}'")
+            continue
+        try:
+            setup, hold, link_setup, link_hold = (float(match.group(k)) for k in (1, 3, 5, 6))
+        except ValueError:
+            verdict(f"flat/{run}", False, f"a figure is not a number in '{line}'")
+            continue
+        verdict(f"flat/{run}", min(setup, hold, link_setup, link_hold) >= 0.0,
+                f"setup {setup:+.1f} ps, hold {hold:+.1f} ps, across partition edges setup "
+                f"{link_setup:+.1f} ps and hold {link_hold:+.1f} ps")
+
+
+def check_latency(flat_dir):
+    for run in FLAT_RUNS:
+        if not run.startswith("func_"):
+            continue
+        path = os.path.join(flat_dir, f"{run}.latency.txt")
+        means = {}
+        try:
+            with open(path) as handle:
+                for line in handle:
+                    match = re.match(r"(\S+): (\d+) registers on clk, latency (\S+) to (\S+) ps, mean (\S+) ps", line)
+                    if match:
+                        means[match.group(1)] = float(match.group(5))
+        except OSError as error:
+            verdict(f"latency/{run}", False, f"missing latencies ({error})")
+            continue
+        missing = [level for level in ["top"] + PARTITIONS if level not in means]
+        if missing:
+            verdict(f"latency/{run}", False, f"no latency for {', '.join(missing)}")
+            continue
+        offsets = {name: means[name] - means["top"] for name in PARTITIONS}
+        worst = max(offsets.values(), key=abs)
+        text = ", ".join(f"{name} {offset:+.1f}" for name, offset in offsets.items())
+        verdict(f"latency/{run}", abs(worst) <= LEVEL_OFFSET_MAX_PS,
+                f"top's registers at {means['top']:.1f} ps mean, partitions' offsets {text} ps "
+                f"(at most {LEVEL_OFFSET_MAX_PS:.0f})")
+
+
+def count_cells(netlist):
+    counts = {"L": 0, "SL": 0, "other": 0}
+    try:
+        with open(netlist) as handle:
+            for line in handle:
+                match = re.match(r"\s+(\S+_ASAP7_75t_(S?L|R))\s", line)
+                if match:
+                    counts[match.group(2) if match.group(2) in counts else "other"] += 1
+    except OSError as error:
+        verdict(f"slvt {netlist}", False, f"cannot be read ({error})")
+        return None
+    if counts["L"] + counts["SL"] + counts["other"] == 0:
+        verdict(f"slvt {netlist}", False, "no cell found")
+        return None
+    return counts
+
+
+def check_slvt(iter_netlist, top_netlist):
+    inner = count_cells(iter_netlist)
+    outer = count_cells(top_netlist)
+    if inner is None or outer is None:
+        return
+    slvt = len(PARTITIONS) * inner["SL"] + outer["SL"]
+    total = sum(len(PARTITIONS) * inner[kind] + outer[kind] for kind in inner)
+    share = 100.0 * slvt / total
+    verdict("slvt", share <= SLVT_MAX_PCT,
+            f"{slvt} of {total} cells in the block ({share:.1f} %, at most {SLVT_MAX_PCT:.0f} %), "
+            f"{100.0 * inner['SL'] / sum(inner.values()):.1f} % in a partition, "
+            f"{100.0 * outer['SL'] / sum(outer.values()):.1f} % in the top")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--iter-report", default="build/signoff/srad_iter/report.json")
+    parser.add_argument("--top-report", default="build/signoff/srad_top/report.json")
+    parser.add_argument("--flat", default="build/srad_top/flat")
+    parser.add_argument("--iter-netlist", default="build/srad_iter/final.v")
+    parser.add_argument("--top-netlist", default="build/srad_top/final.v")
+    options = parser.parse_args()
+
+    iter_report = load_report(options.iter_report)
+    top_report = load_report(options.top_report)
+    if iter_report is not None and top_report is not None:
+        check_ir(iter_report, top_report, options.iter_report, options.top_report)
+    if iter_report is not None:
+        check_utilization(iter_report, options.iter_report)
+    check_flat(options.flat)
+    check_latency(options.flat)
+    check_slvt(options.iter_netlist, options.top_netlist)
+
+    if failures:
+        print(f"levels: FAIL ({len(failures)}: {', '.join(failures)})")
+        sys.exit(1)
+    print("levels: PASS")
+
+
+if __name__ == "__main__":
+    main()
