@@ -146,7 +146,7 @@ CASES = {
         volume_spec(12, looks=1, step=30),
         volume_spec(3, looks=5, step=34, sched=(0x80, 0x70, 0x60, 0x50)),
         volume_spec(9, looks=2, step=32),
-        volume_spec(4, looks=4, step=32),
+        volume_spec(20, looks=4, step=32),
     ]),
     "stall": dict(junk=False, volumes=[
         volume_spec(8, looks=3),

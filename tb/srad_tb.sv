@@ -58,6 +58,8 @@ module srad_tb;
   localparam int PARTITION_RESET = 16;
   localparam int ACK_RISE_LIMIT = 48;
   localparam int WATCHDOG_CYCLES = 60000;
+  localparam int LAST_BEAT_POINTS = 6;
+  localparam int SCALE_SETTLE_CYCLES = 300;
 
   // Read-back bounds in ring cycles
   localparam int STATUS_LIMIT = 48;
@@ -1801,6 +1803,77 @@ module srad_tb;
     await_output(e, 20000, "probe after power-up");
   endtask
 
+  // Power-down around the last input beat of a one-plane probe
+  // The last beat is offered a little later at each point, so that the sweep crosses the fall of
+  // s_axis_tready. Where the beat is accepted, the volume counts as accepted whole and must be
+  // measured, even when the beat still sits in the input slice as staging is emptied.
+  task automatic last_beat_power_down();
+    settings_t s;
+    int accepted_points;
+    int refused_points;
+    s = identity_settings(1);
+    commit_settings(s, "1-plane probes");
+    accepted_points = 0;
+    refused_points = 0;
+    for (int offset = 0; offset < LAST_BEAT_POINTS; offset++) begin
+      string what;
+      int base;
+      int e;
+      int scale;
+      bit accepted;
+      what = $sformatf("last beat %0d cycles after pm_pwr_req fell", offset);
+
+      // Pick data whose scale differs from the one measured so far
+      do begin
+        base = make_probe(1);
+        scale = probe_scale(base, 1, s, expected_scale);
+      end while (scale == expected_scale);
+      e = expect_volume(FROM_PROBE, base, 1, probe_count);
+      probe_count++;
+      clk_wait(1);
+      send_stream(1'b0, base, PLANE_BEATS - 1, probe_count - 1, 1'b1);
+
+      // Lower the request, then offer the last beat once
+      set_power_request(1'b0);
+      clk_wait(offset);
+      s_axis_tdata = probe_beats[base + PLANE_BEATS - 1];
+      s_axis_tuser = 1'b0;
+      s_axis_tlast = 1'b1;
+      s_axis_tvalid = 1'b1;
+      @(posedge clk);
+      accepted = (s_axis_tready === 1'b1);
+      #(clk_skew);
+      s_axis_tvalid = 1'b0;
+      s_axis_tlast = 1'b0;
+      note($sformatf("%s: %s", what, pick(accepted, "accepted", "refused")));
+      if (accepted) begin
+        expected_scale = scale;
+        accepted_points++;
+      end else begin
+        refused_points++;
+      end
+
+      // Check the measured scale while the partitions are off, then power up
+      // The wait covers the divider and two status refreshes, so that a scale taken from a refused
+      // beat would show.
+      await_ack(1'b0, 5000, what);
+      abandon_through(e);
+      clk_wait(SCALE_SETTLE_CYCLES);
+      await_register(REG_SCALE_MEAS, 16'hffff, 16'(expected_scale), STATUS_LIMIT,
+                     $sformatf("%s: SCALE_MEAS", what));
+      await_register(REG_STATUS, 16'h000c, 16'h0004, STATUS_LIMIT, $sformatf("%s: ABANDONED set", what));
+      ring_write(REG_STATUS, 16'h0004);
+      await_register(REG_STATUS, 16'h0004, 16'h0000, STATUS_LIMIT, $sformatf("%s: ABANDONED cleared", what));
+      clk_wait(random_range(100, 300));
+      set_power_request(1'b1);
+      await_ack(1'b1, 5000, what);
+    end
+    if (accepted_points == 0 || refused_points == 0) begin
+      fail($sformatf("powerdown: last beat accepted at %0d and refused at %0d points, the sweep misses the fall of s_axis_tready",
+                     accepted_points, refused_points));
+    end
+  endtask
+
   task automatic sweep_probe(input bit clock_reset, input int candidate_new, output int outcome);
     int base;
     int e;
@@ -2236,6 +2309,7 @@ module srad_tb;
           fail("powerdown: the case abandons no volume");
         end
         stalled_power_down();
+        last_beat_power_down();
       end
       "frame": begin
         source_valid_percent = 85;
