@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. Each row is a fault that
-was shown with a concrete case, its fix, and the test or run that covers it.
-The second table holds the cases of a later review of the same plan.
+Each row is a fault found in the plan before design work, shown with a
+concrete case, together with its fix and the test or run that covers it. The
+second table holds the cases of a later review of the same plan.
 
 First review
 ------------
@@ -89,7 +88,8 @@ First review
      - Power analysis reads the SRAMs through run-time Liberty copies
        without power groups, so the specification's estimates are their
        whole power.
-     - sign-off power run at each level (not yet run)
+     - sign-off power at both levels on run-time SRAM views without power
+       tables: 11.30 mW of SRAM power in the partition's 24.47 mW (run I17)
    * - DR-9
      - high
      - With the bump array centred on the outline no bump lay over the
@@ -97,14 +97,17 @@ First review
        130 to 200 um of M8 and M9 from the hub.
      - The bump generator sets the array's phase from the floorplan so that
        a bump column lies over the output strip and the channels.
-     - sign-off IR drop at the top (not yet run)
+     - sign-off IR drop at the top: ``VDD_AO`` 1.078% against its 2.0%
+       share (run T-H11)
    * - DR-10
      - medium
      - With one source point per bump the top's ``VDD_SRAD`` drop scaled to
        2.8%, over its 1.8% share.
      - Several source points per bump on the M9 straps under its pad; the
        budget split 0.4% in the partition and 2.0% in the top.
-     - sign-off IR drop at both levels (not yet run)
+     - sign-off IR drop at both levels: ``VDD_SRAD`` 0.082% in the
+       partition and 1.479% in the top, 1.560% of the 2.4% (``make levels``,
+       runs I17 and T-H11)
    * - DR-11
      - medium
      - Cell ceilings at twice the estimates let the size check pass up to

@@ -2016,10 +2016,12 @@ the engine must ignore.
      - planes
      - what it exercises
    * - ``workload``
-     - 6, 12, 3, 9, 4
+     - 6, 12, 3, 9, 20
      - back-to-back volumes with measured scales chained, ``STEP`` 30 to 34,
        one schedule of 0x80, 0x70, 0x60, 0x50. The sustained figures are
-       taken on this case.
+       taken on this case, in a window that ends before the last volume. The
+       last volume has bit 4 of its plane count set and ends the stream in
+       slot 4 of the plane ring.
    * - ``stall``
      - 8, 8
      - the output held off for about 1,200 cycles in mid-plane
@@ -2104,10 +2106,13 @@ watchdog fails a run that moves no beat and no ring word for 60,000 cycles.
    * - ``powerdown``
      - a 16-plane volume abandoned after 12 planes with the input stopped,
        then a probe with the output stalled and a beat presented, each
-       followed by power-up and a full volume
+       followed by power-up and a full volume, then six one-plane probes
+       whose last beat is offered 0 to 5 cycles after ``pm_pwr_req`` falls
      - the held beat survives power-down and is the only one taken after it,
        ``STATUS.ABANDONED`` reads 1 and clears, the next volume takes the
-       scale measured before power-down
+       scale measured before power-down. A probe whose last beat was
+       accepted is measured and one whose last beat was refused is not, and
+       the sweep has both outcomes.
    * - ``commit``
      - a new plane count, step and scale committed within 512 cycles of each
        ``tuser`` beat
@@ -2150,8 +2155,9 @@ Own checks
 
 Short scripts of the project cover what sign-off does not. Each ends with a
 ``PASS`` or ``FAIL`` verdict and has a spoiled input that it must fail on
-(``make checks-bad``). ``make checks`` runs them all on the final
-netlists.
+(``make checks-bad``, and ``make levels-bad`` for the last row). ``make
+checks`` runs the first four on the final netlists, and ``make signoff`` runs
+all of them after the sign-off of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -2178,11 +2184,24 @@ netlists.
      - ``check-reset-x``
      - from an all-unknown start, no control output is unknown after each
        reset, alone and together, on the RTL and the netlists
+   * - levels
+     - ``levels`` (``levels-bad``)
+     - From both levels' sign-off reports, the flat timing and the final
+       netlists: the partition's and the top's IR drop added on each rail
+       within 2.4% at the workload power, flat setup and hold met in every
+       mode and corner, each partition's mean register latency within 30 ps
+       of the top's at every corner, and SLVT at most 35% of the whole
+       block's cells. It also prints the partition's utilisation after
+       routing.
 
 Assertions
 ~~~~~~~~~~
 
-The RTL carries assertions that every simulation checks:
+The RTL carries assertions that every simulation checks. Those behind a
+registered reset (``clk_rst_n`` in the top, ``partition_rst_n`` in the
+partitions) skip the first clock edge of a run, where that register still
+holds its start value and Verilator reads the disable condition before the
+edge's updates.
 
 .. list-table::
    :header-rows: 1

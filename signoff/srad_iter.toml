@@ -6,6 +6,12 @@ synth = "build/srad_iter/synth/srad_iter.v"
 def = "build/srad_iter/final.def"
 gds = "build/srad_iter/final.gds"
 
+# Judge power over the workload's measuring window, where the engine runs at
+# its sustained rate, and not over the fill and drain around it
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/srad_iter.func.sdc"]

@@ -72,10 +72,11 @@ def check_ir(iter_report, top_report, iter_path, top_path):
             continue
         total = inner + top_drops[net]
         scaled = total * IR_POWER_FACTOR
+        parts = f"{top_drops[net]:.3f} % in the top alone" if net == "VDD_AO" else \
+            f"{inner:.3f} % in the partition + {top_drops[net]:.3f} % in the top"
         verdict(f"ir_sum/{net}", total <= IR_SHARE_PCT,
-                f"{inner:.3f} % in the partition + {top_drops[net]:.3f} % in the top = {total:.3f} % "
-                f"at workload power (at most {IR_SHARE_PCT}), {scaled:.3f} % at {IR_POWER_FACTOR} times "
-                f"(at most {IR_LIMIT_PCT})")
+                f"{parts} = {total:.3f} % at workload power (at most {IR_SHARE_PCT}), "
+                f"{scaled:.3f} % at {IR_POWER_FACTOR} times (at most {IR_LIMIT_PCT})")
 
 
 def check_utilization(iter_report, iter_path):
