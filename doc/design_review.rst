@@ -89,7 +89,7 @@ First review
        without power groups, so the specification's estimates are their
        whole power.
      - sign-off power at both levels on run-time SRAM views without power
-       tables: 11.30 mW of SRAM power in the partition's 24.47 mW (run I17)
+       tables: 11.35 mW of SRAM power in the partition's 27.76 mW (run I17)
    * - DR-9
      - high
      - With the bump array centred on the outline no bump lay over the
@@ -97,7 +97,7 @@ First review
        130 to 200 um of M8 and M9 from the hub.
      - The bump generator sets the array's phase from the floorplan so that
        a bump column lies over the output strip and the channels.
-     - sign-off IR drop at the top: ``VDD_AO`` 1.078% against its 2.0%
+     - sign-off IR drop at the top: ``VDD_AO`` 1.120% against its 2.0%
        share (run T-H11)
    * - DR-10
      - medium
@@ -105,8 +105,8 @@ First review
        2.8%, over its 1.8% share.
      - Several source points per bump on the M9 straps under its pad; the
        budget split 0.4% in the partition and 2.0% in the top.
-     - sign-off IR drop at both levels: ``VDD_SRAD`` 0.082% in the
-       partition and 1.479% in the top, 1.560% of the 2.4% (``make levels``,
+     - sign-off IR drop at both levels: ``VDD_SRAD`` 0.085% in the
+       partition and 1.678% in the top, 1.762% of the 2.4% (``make levels``,
        runs I17 and T-H11)
    * - DR-11
      - medium

@@ -2241,3 +2241,30 @@ edge's updates.
      - the clamps open only with the rail, clock and reset released, the
        clocks run only with the rail enabled, the reset lasts 16 cycles of a
        running clock, and the state is always legal
+
+Design freeze
+=============
+
+The RTL is frozen. Its content is that of commit 0d33b1f, unchanged at commit
+9b392c8, on which both levels passed the whole sign-off (runs I17 and
+T-H11). A later change to a file under ``rtl/`` needs a reason from a
+sign-off or flow report, a review finding or a failing test, given in its
+commit message and in the run record that follows it. Testbench, model and flow changes are not bound by the
+freeze.
+
+The outline froze with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - side of the L (``S``), width of each leg
+     - 329.40 um, 164.70 um
+   * - area of the L (three quarters of the 108,504 um\ :sup:`2` square)
+     - 81,378 um\ :sup:`2`
+   * - partition outline (die), core
+     - 90.504 x 155.790 um, 89.964 x 155.250 um
+   * - partition core sizing
+     - 54% of the scan netlist's cells and macros (55.5% placed with taps,
+       57.5% routed with the clock tree and repairs)

@@ -12,10 +12,14 @@ table cover the runs that decided something, failed ones included.
 .. image:: img/srad_top_small.png
    :alt: routed top, four partitions along the outer edges of the L
 
+The pictures in ``img/`` are those of the flow's picture stages
+(``build/srad_iter/routed.png`` and the like) from the runs I17 and T-H11,
+reduced to 8-bit colour and at most 1,000 pixels a side.
+
 Table of runs
 -------------
 
-Partition runs are I01 to I15 and top runs carry a ``T-`` prefix. The source
+Partition runs are I01 to I17 and top runs carry a ``T-`` prefix. The source
 column tells where the slack comes from: ``place`` is the flow's own timing
 after placement with an ideal clock, ``tree`` the flow's own after the clock
 tree, ``route`` the flow's own on its extraction of the routed layout,
@@ -561,6 +565,30 @@ views, so its figures are estimates too.
      - 0
      - \-
      - \-
+   * - I17
+     - iter
+     - whole sign-off in both modes, after the assertions behind registered resets were made to skip the first edge and with SRAM views without power tables (commits 0d33b1f to 9b392c8)
+     - GDS
+     - sign-off
+     - +87.3
+     - 0
+     - +8.1 FF
+     - 0
+     - 0
+     - 57.5%
+     - 22,778 placed
+   * - T-H11
+     - top
+     - whole sign-off in both modes, fed at the bump array's points (same commits)
+     - GDS
+     - sign-off
+     - +51.8
+     - 0
+     - +12.5 SS and FF
+     - n/r
+     - 0
+     - 57.8%
+     - 18,898 placed
 
 Notes on the columns:
 
@@ -598,6 +626,8 @@ Records
 - `Partition power grid <srad_iter_power_grid.rst>`_ (I07, I10 to I13, I15)
 - `Partition routing and sign-off <srad_iter_routing_signoff.rst>`_ (I13 to
   I15, I15-ECO)
+- `Partition sign-off, first whole runs <srad_iter_signoff.rst>`_ (I17)
+- `Top sign-off, first whole runs <srad_top_signoff.rst>`_ (T-H11)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)
