@@ -2192,7 +2192,9 @@ all of them after the sign-off of both levels.
        mode and corner, each partition's mean register latency within 30 ps
        of the top's at every corner, and SLVT at most 35% of the whole
        block's cells. It also prints the partition's utilisation after
-       routing.
+       routing, and the clock arrival at the registers on both sides of each
+       partition's link ports with the skew between them, whose cost the
+       flat link slacks judge.
 
 Assertions
 ~~~~~~~~~~

@@ -130,7 +130,7 @@ TOP_FLAT_INPUTS := $(TOP)/9_finish.stamp $(ITER)/9_finish.stamp $(KIT_INPUTS) fl
 srad_top-flat: srad_top-finish
 	@for mode in func shift; do \
 	  for corner in SS TT FF; do \
-	    $(STAGE) flat_$${mode}_$$corner $(TOP)/flat_$${mode}_$$corner.stamp "$(TOP)/flat/$${mode}_$$corner.summary.txt" \
+	    $(STAGE) flat_$${mode}_$$corner $(TOP)/flat_$${mode}_$$corner.stamp "$(TOP)/flat/$${mode}_$$corner.summary.txt $(TOP)/flat/$${mode}_$$corner.port_registers.txt" \
 	      "$(TOP_FLAT_INPUTS)" env FLOW_MODE=$$mode FLOW_CORNER=$$corner \
 	      $(call top_pnr,$(TOP_FLOW)/flat_timing.tcl) || exit 1; \
 	  done; \

@@ -140,6 +140,24 @@ def check_latency(flat_dir):
                 f"(at most {LEVEL_OFFSET_MAX_PS:.0f})")
 
 
+def show_port_registers(flat_dir):
+    # Shown, not judged: the flat link slacks above judge what this skew costs
+    for run in ("func_SS", "func_FF"):
+        path = os.path.join(flat_dir, f"{run}.port_registers.txt")
+        try:
+            with open(path) as handle:
+                lines = [line.strip() for line in handle if line.strip()]
+        except OSError as error:
+            verdict(f"port_registers/{run}", False, f"missing report ({error})")
+            continue
+        parsed = [line for line in lines if re.match(r"u_iter\d (in|out): \d+ paths, launch .* skew \S+ to \S+ ps$", line)]
+        if len(parsed) != 2 * len(PARTITIONS) or len(parsed) != len(lines):
+            verdict(f"port_registers/{run}", False, f"expected {2 * len(PARTITIONS)} lines, read {len(lines)}")
+            continue
+        for line in parsed:
+            print(f"levels port_registers/{run}: note {line}")
+
+
 def count_cells(netlist):
     counts = {"L": 0, "SL": 0, "other": 0}
     try:
@@ -188,6 +206,7 @@ def main():
         check_utilization(iter_report, options.iter_report)
     check_flat(options.flat)
     check_latency(options.flat)
+    show_port_registers(options.flat)
     check_slvt(options.iter_netlist, options.top_netlist)
 
     if failures:

@@ -60,6 +60,48 @@ dict for {level values} $latencies {
 }
 close $fh
 
+# Give the clock arrival at the registers on both sides of each partition's
+# link ports, one worst path to each endpoint. A clock gate's enable counts
+# with the gate's own clock pin, which lies ahead of its registers.
+proc clock_arrival {pin} {
+  set clock_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock"]
+  if {![llength $clock_pins]} {
+    return ""
+  }
+  return [get_property [lindex $clock_pins 0] arrival_max_rise]
+}
+set fh [open $prefix.port_registers.txt w]
+foreach name $partitions {
+  foreach side {in out} {
+    set paths [find_timing_paths -through [get_pins $name/${side}_*] -path_delay max \
+      -group_path_count 5000 -endpoint_path_count 1]
+    set launch {}
+    set capture {}
+    set skews {}
+    foreach path $paths {
+      set launch_arrival [clock_arrival [get_property $path startpoint]]
+      set capture_arrival [clock_arrival [get_property $path endpoint]]
+      if {$launch_arrival eq "" || $capture_arrival eq ""} {
+        continue
+      }
+      lappend launch $launch_arrival
+      lappend capture $capture_arrival
+      lappend skews [expr {$capture_arrival - $launch_arrival}]
+    }
+    if {![llength $skews]} {
+      puts $fh "$name $side: no register to register path"
+      continue
+    }
+    set skews [lsort -real $skews]
+    set line [format "%s %s: %d paths, launch %.1f to %.1f ps, capture %.1f to %.1f ps, skew %.1f to %.1f ps" \
+      $name $side [llength $skews] [tcl::mathfunc::min {*}$launch] [tcl::mathfunc::max {*}$launch] \
+      [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture] [lindex $skews 0] [lindex $skews end]]
+    puts $fh $line
+    puts "flat: $line"
+  }
+}
+close $fh
+
 # Summarise
 proc worst {delay {through {}}} {
   set options [list -path_delay $delay -group_path_count 1 -sort_by_slack]
