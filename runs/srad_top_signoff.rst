@@ -113,7 +113,14 @@ Coverage: 99.6% of lines and 98.9% of branches.
 Flat timing of both routed levels (``make srad_top-flat``) met every mode
 and corner. The thinnest figure is hold at FF, +0.6 ps, on the scan inputs
 into the partitions' first scan flip-flops, where the partitions' trees are
-about 34 ps later than the top's port reference. Each partition's mean
+about 34 ps later than the top's port reference. The top's final timing
+report in the flow gives that path +13.6 ps through the partition's view. Of the 13 ps between
+the two, 5.6 ps lie in the port reference itself. The constraints count the
+ports' delays from a pin at the mean clock arrival of the registers, and the
+flat run, with the partitions' own registers in view, puts that reference at
+186.8 ps against 192.4 ps in the top's run. The remaining 7 ps lie between
+the view's hold arc at the partition's pin and the flat path through the
+partition's scan-input buffer to the flip-flop. Each partition's mean
 register latency lies within 12.2 ps of the top's at SS and within 4.9 ps at
 FF. SLVT is 9.0% of the block's 110,010 cells.
 
