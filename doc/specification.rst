@@ -1809,13 +1809,14 @@ scale history).
      - "Partition synthesis and size", T-H9
    * - IR drop, partition
      - 0.4% of 0.7 V = 2.8 mV
-     - the flow's estimate at an activity of 0.2: 1.03 mV on ``VDD_SRAD``,
-       0.80 mV on ``VSS``. Sign-off's IR check was not run.
-     - I15, "Partition power grid"
+     - sign-off at 27.76 mW: 0.59 mV (0.085%) on ``VDD_SRAD``, 0.63 mV
+       (0.090%) on ``VSS``
+     - I17, "Partition sign-off, first whole runs"
    * - IR drop, top
      - 2.0% of 0.7 V = 14.0 mV
-     - not measured, sign-off's power and IR checks were not run at the top
-     - T-H9, "Top routing and sign-off"
+     - sign-off at 121.6 mW: 11.7 mV (1.678%) on ``VDD_SRAD``, 7.84 mV
+       (1.120%) on ``VDD_AO``, 5.19 mV (0.742%) on ``VSS``
+     - T-H11, "Top sign-off, first whole runs"
 
 Note that the plane-step figure is the steady state of four chained
 partitions with the output never stalled. The sustained workload of the
