@@ -22,9 +22,9 @@ The assertion fired at the first clock edge. The top's modules take a copy of
 their start value, and Verilator reads a disable condition before that edge's
 nonblocking updates, so the check ran on the random start state. The RTL
 bench built the same way showed 17 assertions failing at that edge from an
-all-ones start, and none later. Poppy, which evaluates the disable condition
-after the updates, passed the same case. Each assertion behind a registered
-reset now also needs ``$past(1'b1)``, which is false at the first edge only
+all-ones start, and none later. The project's four-state simulator, which
+evaluates the disable condition after the updates, passed the same case.
+Each assertion behind a registered reset now also needs ``$past(1'b1)``, which is false at the first edge only
 (commit 0d33b1f). No logic changed.
 
 The record check failed because ``runs/signoff.csv`` had no row yet.

@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the core sized at 54% utilization of the scan
+# netlist (90.504 x 155.790 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 14100

@@ -68,3 +68,9 @@ max = 64
 figure = "sustained_rate_ratio"
 value = "bench_voxels_per_cycle * (1024 / bench_lanes + 64) / 1024"
 min = 1.0
+
+# Outline at RTL freeze: the L's bounding box, side 329.40 um, which the
+# partitions at 54% utilization and 12 um channels give
+[[goal]]
+figure = "die_area_um2"
+max = 108505
