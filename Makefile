@@ -217,13 +217,26 @@ signoff: kit-views srad_iter srad_top
 	exit $$status
 
 # Checks across the levels, from both sign-off reports and the flat timing
-.PHONY: levels levels-bad
+.PHONY: levels levels-timing levels-bad
 levels:
 	python3 flow/check/levels.py
 
-# The same on a flat summary with a hold miss, which must fail
+# Flat timing, latency and the boundary paths alone, which need no sign-off report
+levels-timing:
+	python3 flow/check/levels.py --timing-only
+
+# The same on a flat summary with a hold miss, and on a view whose hold on
+# one pin reads 5 ps better than flat, each of which must fail there
 levels-bad:
-	@mkdir -p build/checks/levels_bad
-	@cp build/srad_top/flat/*.txt build/checks/levels_bad/
-	@sed -i 's/hold WNS [0-9.]*/hold WNS -3.0/' build/checks/levels_bad/func_FF.summary.txt
-	@! python3 flow/check/levels.py --flat build/checks/levels_bad
+	@mkdir -p build/checks/levels_bad/flat build/checks/levels_bad/boundary
+	@cp build/srad_top/flat/*.txt build/checks/levels_bad/flat/
+	@cp build/srad_top/boundary/*.txt build/checks/levels_bad/boundary/
+	@sed -i 's/hold WNS [0-9.]*/hold WNS -3.0/' build/checks/levels_bad/flat/func_FF.summary.txt
+	@awk '$$1 == "pin" && $$3 == "rst_n" && !done { $$5 = $$5 + 5; done = 1 } { print }' \
+	  build/srad_top/boundary/views_func_FF.txt > build/checks/levels_bad/boundary/views_func_FF.txt
+	@python3 flow/check/levels.py --flat build/checks/levels_bad/flat --boundary build/checks/levels_bad/boundary \
+	  > build/checks/levels_bad/levels.log; status=$$?; \
+	  grep -E '^levels( (flat/func_FF|boundary/func_FF))?:' build/checks/levels_bad/levels.log; \
+	  test $$status -ne 0 && grep -q '^levels flat/func_FF: FAIL' build/checks/levels_bad/levels.log && \
+	  grep -q '^levels boundary/func_FF: FAIL' build/checks/levels_bad/levels.log && \
+	  echo "levels-bad: both spoiled inputs fail as they must"

@@ -26,22 +26,28 @@ set outside [at_mean_arrival clk]
 # Of the 970 ps left by the uncertainty, each partition gets 370 ps between its
 # port register and its port, and the channel 230 ps for the clamp, the wire
 # across at most 12 um and the skew between the two partitions' trees. Each
-# side then sees the other partition and the channel as 600 ps.
+# side then sees the other partition and the channel as 600 ps. The earliest
+# link input comes 41 ps after this partition's mean register arrival in
+# flat timing at FF, so the minimum budget is 30 ps.
 set link_inputs [get_ports -filter "direction == input" {in_* out_ready}]
 set link_outputs [get_ports -filter "direction == output" {out_* in_ready}]
-set_input_delay {*}$outside -min 50 $link_inputs
+set_input_delay {*}$outside -min 30 $link_inputs
 set_input_delay {*}$outside -max 600 $link_inputs
 set_output_delay {*}$outside -min 0 $link_outputs
 set_output_delay {*}$outside -max 600 $link_outputs
 
 # Reset
 # The sequencer's reset crosses the top to the farthest partition, so it gets
-# half the cycle and the reset tree inside the rest.
+# half the cycle and the reset tree inside the rest. It comes 61 ps after
+# the mean register arrival at the earliest, so the minimum budget is 50 ps.
 set_input_delay {*}$outside -min 50 [get_ports rst_n]
 set_input_delay {*}$outside -max 500 [get_ports rst_n]
 
 # Scan
-set_input_delay {*}$outside -min 50 [get_ports {scan_en scan_in[*]}]
+# The top passes the scan inputs from its own ports through little more than
+# a buffer, and this partition's tree is later than the top's, so the inputs
+# get no minimum budget and the partition meets their hold itself.
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]

@@ -24,8 +24,9 @@ set outside [at_mean_arrival clk]
 
 # Scan
 # The top passes the chains straight between its scan ports and the
-# partition, so each side gets 4 ns of the 10 ns shift cycle.
-set_input_delay {*}$outside -min 50 [get_ports {scan_en scan_in[*]}]
+# partition, so each side gets 4 ns of the 10 ns shift cycle. The inputs get
+# no minimum budget, as in the functional mode.
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 4000 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
@@ -33,7 +34,7 @@ set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 # Partition link and reset, idle while shifting
 set link_inputs [get_ports -filter "direction == input" {in_* out_ready rst_n}]
 set link_outputs [get_ports -filter "direction == output" {out_* in_ready}]
-set_input_delay {*}$outside -min 50 $link_inputs
+set_input_delay {*}$outside -min 30 $link_inputs
 set_input_delay {*}$outside -max 4000 $link_inputs
 set_output_delay {*}$outside -min 0 $link_outputs
 set_output_delay {*}$outside -max 4000 $link_outputs

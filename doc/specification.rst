@@ -1513,6 +1513,58 @@ ports included. Hold repair at the top may therefore use the LVT delay cells
 with a margin of 15 ps. About 3,770 hold cells serve ``ring_clk`` in the final
 layout (run T-H9).
 
+Partition views and boundary budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top times each partition through its timing view of the same corner,
+written from the partition's final database in a session of its own. The
+view is written from the partition's constraints without ``set_driving_cell``,
+because a driver on ``clk`` would enter every arc, and with the derates in
+place. The writer folds the 5% derates into the setup and hold arcs, which
+the top does not derate again, and leaves the clock-to-output arcs to the
+top's own derates. Written without derates, the views read every boundary
+path 7 to 13 ps better than flat timing at FF and 12 to 20 ps better at SS.
+
+The buffer on each scan port and on ``scan_en`` is placed at its port. A view
+lumps the wire between a port and its first cell into the pin, which
+misjudges the top's driver on a long wire (3.9 ps on a scan input whose
+buffer stood 80 um inside).
+
+Each partition input has a minimum budget, counted from the mean clock
+arrival at the partition's registers. Each budget lies below the earliest
+arrival that flat timing of both routed levels measures at the partition's
+edge, at FF, so the partition meets its own hold against what the top
+delivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - earliest arrival in flat timing at FF
+     - minimum budget
+   * - link (``in_*``, ``out_ready``)
+     - 41 ps before the change, 44 ps after
+     - 30 ps
+   * - ``rst_n``
+     - 61 ps before, 68 ps after
+     - 50 ps in ``func``, 30 ps in ``shift``
+   * - ``scan_in``, ``scan_en``
+     - 25 ps before, 27 ps after
+     - 0 ps
+   * - outputs (minimum output delay)
+     - the neighbour's input budget less the channel
+     - 0 ps
+
+The scan inputs come from the top's ports through little more than a buffer,
+and a partition's tree ends later than the top's port reference, so they get
+no minimum budget. ``make levels`` compares, in both modes and at each
+corner, the worst setup and hold slack through every partition pin in flat
+timing with the slack that the top reads through the views, and the earliest
+arrival at each input with its budget. The views must agree within 2 ps plus
+0.05% of the path's slack. Flat timing counts the top's port budgets from
+the register clock pin that the top's own timing picks, since the mean
+arrival over the flat netlist would include the partitions' registers.
+
 Scan
 ~~~~
 

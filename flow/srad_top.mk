@@ -20,7 +20,8 @@ TOP_PARTITION_VIEWS := $(foreach corner,SS TT FF,$(dir $(TOP_PARTITION_LIB))srad
 TOP_THREADS := 8
 TOP_TARGETS := srad_top srad_top-synth srad_top-floorplan srad_top-scan srad_top-bumps srad_top-pdn \
   srad_top-place srad_top-check srad_top-picture srad_top-early srad_top-cts srad_top-route srad_top-eco \
-  srad_top-finish srad_top-gds srad_top-routed-picture srad_top-flat srad_top-check-final
+  srad_top-finish srad_top-gds srad_top-routed-picture srad_top-boundary-views srad_top-flat srad_top-boundary \
+  srad_top-check-final
 $(TOP_TARGETS): FLOW_THREADS := $(TOP_THREADS)
 
 # Hooks of the layout tool for the top alone
@@ -122,20 +123,47 @@ srad_top-routed-picture: srad_top-finish
 	  LAYOUT_HIDDEN_LAYERS="M8 M9 V7 V8" \
 	  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/image.tcl
 
+# Boundary paths through the partitions' views, as the top's sign-off times
+# them, with the port references that its timing picks, one mode and corner
+# a session
+TOP_BOUNDARY_INPUTS := $(TOP)/9_finish.stamp $(KIT_INPUTS) flow/common/platform.tcl flow/common/sdc.tcl \
+  $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW)/boundary.tcl
+
+srad_top-boundary-views: srad_top-finish
+	@for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    $(STAGE) boundary_views_$${mode}_$$corner $(TOP)/boundary_views_$${mode}_$$corner.stamp \
+	      "$(TOP)/boundary/views_$${mode}_$$corner.txt $(TOP)/boundary/reference_$${mode}_$$corner.txt" \
+	      "$(TOP_BOUNDARY_INPUTS) $(ITER)/views/srad_iter_$$corner.lib" env FLOW_VIEW=views FLOW_MODE=$$mode \
+	      FLOW_CORNER=$$corner $(call top_pnr,$(TOP_FLOW)/boundary.tcl) || exit 1; \
+	  done; \
+	done
+
 # Flat timing through the partitions' own netlists and wires, one mode and
 # corner a session
 TOP_FLAT_INPUTS := $(TOP)/9_finish.stamp $(ITER)/9_finish.stamp $(KIT_INPUTS) flow/common/platform.tcl \
-  $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW)/flat_timing.tcl
+  flow/common/sdc.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_FLOW)/flat_timing.tcl
 
-srad_top-flat: srad_top-finish
+srad_top-flat: srad_top-boundary-views
 	@for mode in func shift; do \
 	  for corner in SS TT FF; do \
 	    $(STAGE) flat_$${mode}_$$corner $(TOP)/flat_$${mode}_$$corner.stamp "$(TOP)/flat/$${mode}_$$corner.summary.txt $(TOP)/flat/$${mode}_$$corner.port_registers.txt" \
-	      "$(TOP_FLAT_INPUTS)" env FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+	      "$(TOP_FLAT_INPUTS) $(TOP)/boundary/reference_$${mode}_$$corner.txt" env FLOW_MODE=$$mode FLOW_CORNER=$$corner \
 	      $(call top_pnr,$(TOP_FLOW)/flat_timing.tcl) || exit 1; \
 	  done; \
 	done
 	@cat $(TOP)/flat/*.summary.txt
+
+# The same boundary paths in the flat netlist, for the comparison with the views
+srad_top-boundary: srad_top-flat
+	@for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    $(STAGE) boundary_flat_$${mode}_$$corner $(TOP)/boundary_flat_$${mode}_$$corner.stamp \
+	      "$(TOP)/boundary/flat_$${mode}_$$corner.txt" \
+	      "$(TOP_BOUNDARY_INPUTS) $(ITER)/9_finish.stamp $(TOP)/boundary/reference_$${mode}_$$corner.txt" \
+	      env FLOW_VIEW=flat FLOW_MODE=$$mode FLOW_CORNER=$$corner $(call top_pnr,$(TOP_FLOW)/boundary.tcl) || exit 1; \
+	  done; \
+	done
 
 # Own check of the placed top, run every time
 srad_top-check: srad_top-place
@@ -160,9 +188,10 @@ srad_top-picture: srad_top-place
 srad_top-early: srad_top-place
 	signoff run signoff/srad_top.toml --early $(TOP)/5_place.def
 
-srad_top: srad_top-check srad_top-picture srad_top-check-final srad_top-gds srad_top-routed-picture srad_top-flat
+srad_top: srad_top-check srad_top-picture srad_top-check-final srad_top-gds srad_top-routed-picture srad_top-flat \
+  srad_top-boundary
 
 clean-srad_top:
-	rm -rf $(TOP)/synth $(TOP)/logs $(TOP)/reports $(TOP)/flat $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/*.def \
+	rm -rf $(TOP)/synth $(TOP)/logs $(TOP)/reports $(TOP)/flat $(TOP)/boundary $(TOP)/*.stamp $(TOP)/*.odb $(TOP)/*.def \
 	  $(TOP)/*.v $(TOP)/*.spef $(TOP)/*.gds $(TOP)/*.sdc $(TOP)/bumps.csv $(TOP)/power_sources.toml \
 	  $(TOP)/sources_*.csv $(TOP)/*.png $(TOP)/floorplan.txt $(TOP)/scan_chains.txt $(TOP)/stage_times.txt

@@ -31,11 +31,13 @@ name = "fakeram7_256x32"
 lib = { typical = "build/kit/fakeram7_256x32.lib" }
 
 # Port budgets: each side of a partition link gets 370 ps of the 970 ps
-# left after uncertainty, the channel's clamp and wire take the other 230 ps
+# left after uncertainty, the channel's clamp and wire take the other 230 ps.
+# The minimum input budgets follow what flat timing measures at the
+# partition's edge: 30 ps on the link, 50 ps on the reset, none on scan.
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.05, 0.6]
+input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
@@ -43,8 +45,16 @@ load_ff = 10
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-input_ns = [0.05, 0.6]
+input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
@@ -57,9 +67,17 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.05, 4.0]
+input_ns = [0.03, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10

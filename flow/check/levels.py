@@ -11,6 +11,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import boundary  # noqa: E402
+
 IR_SHARE_PCT = 2.4
 IR_LIMIT_PCT = 3.0
 IR_POWER_FACTOR = 1.25
@@ -140,6 +143,23 @@ def check_latency(flat_dir):
                 f"(at most {LEVEL_OFFSET_MAX_PS:.0f})")
 
 
+def check_boundary(boundary_dir):
+    for run in FLAT_RUNS:
+        mode = run.split("_")[0]
+        sdc = f"constraints/srad_iter.{mode}.sdc"
+        try:
+            rows, worst, under = boundary.compare(os.path.join(boundary_dir, f"flat_{run}.txt"),
+                                                  os.path.join(boundary_dir, f"views_{run}.txt"), sdc)
+        except (OSError, ValueError) as error:
+            verdict(f"boundary/{run}", False, f"cannot be compared ({error})")
+            continue
+        if run in ("func_SS", "func_FF", "shift_FF"):
+            boundary.show(rows)
+        verdict(f"boundary/{run}", worst[0] <= 0.0 and not under,
+                f"views against flat nearest to the bound {worst[1]:+.1f} ps ({worst[2]}, at most "
+                f"{worst[3]:.1f}), inputs under the partition's budget: {', '.join(under) or 'none'}")
+
+
 def show_port_registers(flat_dir):
     # Shown, not judged: the flat link slacks above judge what this skew costs
     for run in ("func_SS", "func_FF"):
@@ -194,20 +214,26 @@ def main():
     parser.add_argument("--iter-report", default="build/signoff/srad_iter/report.json")
     parser.add_argument("--top-report", default="build/signoff/srad_top/report.json")
     parser.add_argument("--flat", default="build/srad_top/flat")
+    parser.add_argument("--boundary", default="build/srad_top/boundary")
     parser.add_argument("--iter-netlist", default="build/srad_iter/final.v")
     parser.add_argument("--top-netlist", default="build/srad_top/final.v")
+    parser.add_argument("--timing-only", action="store_true",
+                        help="judge flat timing, latency and the boundary paths alone, without the sign-off reports")
     options = parser.parse_args()
 
-    iter_report = load_report(options.iter_report)
-    top_report = load_report(options.top_report)
-    if iter_report is not None and top_report is not None:
-        check_ir(iter_report, top_report, options.iter_report, options.top_report)
-    if iter_report is not None:
-        check_utilization(iter_report, options.iter_report)
+    if not options.timing_only:
+        iter_report = load_report(options.iter_report)
+        top_report = load_report(options.top_report)
+        if iter_report is not None and top_report is not None:
+            check_ir(iter_report, top_report, options.iter_report, options.top_report)
+        if iter_report is not None:
+            check_utilization(iter_report, options.iter_report)
     check_flat(options.flat)
     check_latency(options.flat)
+    check_boundary(options.boundary)
     show_port_registers(options.flat)
-    check_slvt(options.iter_netlist, options.top_netlist)
+    if not options.timing_only:
+        check_slvt(options.iter_netlist, options.top_netlist)
 
     if failures:
         print(f"levels: FAIL ({len(failures)}: {', '.join(failures)})")

@@ -13,3 +13,21 @@ proc derive_sdc {source target dropped {added {}}} {
   close $fh
   return $target
 }
+
+# Copy an SDC with each port reference of at_mean_arrival replaced by a
+# named register clock pin, from a dictionary of clock and pin
+proc referenced_sdc {source target references} {
+  set fh [open $source]
+  set text [read $fh]
+  close $fh
+  dict for {clock pin} $references {
+    set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+  }
+  if {[string first at_mean_arrival $text] >= 0} {
+    error "referenced_sdc: $source has a port reference with no pin given"
+  }
+  set fh [open $target w]
+  puts -nonewline $fh $text
+  close $fh
+  return $target
+}

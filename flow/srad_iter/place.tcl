@@ -22,6 +22,31 @@ global_placement -timing_driven -density $place_density
 source flow/srad_iter/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 
+# Move the buffer on each scan port and on the scan enable to its port. The
+# top's timing lumps the wire between a port and its first cell into the
+# partition's view, which misjudges the top's driver on a long one.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set scan_ports scan_en
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+foreach name $scan_ports {
+  set port [$block findBTerm $name]
+  set cells [lmap pin [[$port getNet] getITerms] {$pin getInst}]
+  if {[llength $cells] != 1} {
+    error "place: $name has [llength $cells] cells on its net, one buffer expected"
+  }
+  set buffer [lindex $cells 0]
+  set master [$buffer getMaster]
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "place: [llength $scan_ports] scan port buffers moved to their ports"
+
 # Repair slew, load and fan-out, the scan enable too
 estimate_parasitics -placement
 repair_design -case_ports

@@ -11,13 +11,14 @@ set view_dir $build_dir/views
 file mkdir $view_dir
 read_db $build_dir/final.odb
 
-# Read the constraints without drivers and derates, against the built tree.
-# A driver on the clock port would enter every arc of the view, and the top
-# derates the view's arcs itself. Each corner has a session of its own,
-# since with several loaded every view gets the slow corner's
-# clock-to-output.
+# Read the constraints without drivers, against the built tree. A driver on
+# the clock port would enter every arc of the view. The derates stay, since
+# the writer folds them into the setup and hold arcs, which the top does not
+# derate again, and leaves the delay arcs to the top's own derates. Each
+# corner has a session of its own, since with several loaded every view
+# gets the slow corner's clock-to-output.
 set ::clock_tree_built 1
-read_sdc [derive_sdc $sdc_func $view_dir/$design.$flow_corner.sdc {^\s*(set_driving_cell|set_timing_derate)}]
+read_sdc [derive_sdc $sdc_func $view_dir/$design.$flow_corner.sdc {^\s*set_driving_cell}]
 set_propagated_clock [all_clocks]
 flow_wires
 

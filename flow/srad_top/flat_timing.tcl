@@ -19,16 +19,22 @@ read_verilog $partition_netlist
 read_verilog $build_dir/final.v
 link_design -hier $design
 
-# Read the mode's constraints against the built trees
-set ::clock_tree_built 1
-read_sdc constraints/$design.$flow_mode.sdc
-set_propagated_clock [all_clocks]
-
 # Read each level's extracted wires, the partition's once for each copy
 read_spef $build_dir/final.spef
 foreach name $partitions {
   read_spef -path $name $partition_spef
 }
+
+# Read the mode's constraints against the built trees, with the top's port
+# budgets counted from the pin that the top's own timing picks (see
+# boundary.tcl)
+source flow/common/sdc.tcl
+set ::clock_tree_built 1
+set fh [open $build_dir/boundary/reference_${flow_mode}_$flow_corner.txt]
+set references [string trim [read $fh]]
+close $fh
+read_sdc [referenced_sdc constraints/$design.$flow_mode.sdc $flat_dir/${flow_mode}_$flow_corner.sdc $references]
+set_propagated_clock [all_clocks]
 
 # Report the worst paths, those that cross a partition's edge too
 set prefix $flat_dir/${flow_mode}_$flow_corner
