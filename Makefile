@@ -33,7 +33,7 @@ help:
 	@echo "make ci-flow          what CI runs: placement, own checks, equivalence"
 	@echo "make srad_iter-STAGE  one stage and those before it (synth floorplan scan pdn place"
 	@echo "                      cts route finish gds views)"
-	@echo "make srad_iter-eco    timing repair on the routed layout; ITER_ECO=1 takes it to GDS"
+	@echo "make srad_iter-eco    timing repair on the routed layout, which the final stage takes (ITER_ECO=0: not)"
 	@echo "make srad_iter-ir     static drop of the final layout"
 	@echo "make srad_iter-equiv-final  equivalence of the final netlist with the RTL"
 	@echo "make srad_iter-early  sign-off's early run on the placed DEF"
@@ -101,8 +101,9 @@ srad_iter-eco: srad_iter-route
 	  $(if $(ECO_SPEF_SLOW),env ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
 	  $(call pnr_run,$(ITER_FLOW)/eco.tcl)
 
-# The final stage takes the routed layout, or the repaired one with ITER_ECO=1
-ITER_ECO ?= 0
+# The final stage takes the layout repaired on its own extraction, or the
+# routed one with ITER_ECO=0
+ITER_ECO ?= 1
 ifeq ($(ITER_ECO),1)
 ITER_ROUTED := 8_eco
 ITER_ROUTED_TARGET := srad_iter-eco

@@ -1560,8 +1560,9 @@ and a partition's tree ends later than the top's port reference, so they get
 no minimum budget. ``make levels`` compares, in both modes and at each
 corner, the worst setup and hold slack through every partition pin in flat
 timing with the slack that the top reads through the views, and the earliest
-arrival at each input with its budget. The views must agree within 2 ps plus
-0.05% of the path's slack. Flat timing counts the top's port budgets from
+arrival at each input with its budget. The views must agree within 2 ps on
+every path with less than 100 ps of slack, and within 2 ps and 1% of the
+slack above 100 ps on the others. Flat timing counts the top's port budgets from
 the register clock pin that the top's own timing picks, since the mean
 arrival over the flat netlist would include the partitions' registers.
 

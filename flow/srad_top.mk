@@ -84,8 +84,9 @@ srad_top-eco: srad_top-route
 	  $(if $(ECO_SPEF_SLOW),env ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
 	  $(call top_pnr,$(TOP_FLOW)/eco.tcl)
 
-# The final stage takes the routed layout, or the repaired one with TOP_ECO=1
-TOP_ECO ?= 0
+# The final stage takes the layout repaired on its own extraction, or the
+# routed one with TOP_ECO=0
+TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
 TOP_ROUTED := 8_eco
 TOP_ROUTED_TARGET := srad_top-eco

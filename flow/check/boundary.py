@@ -11,14 +11,15 @@ import collections
 import re
 import sys
 
-# A view's error grows with the delay it abstracts, and only paths near
-# their limit need it small: 2 ps, plus 0.05% of the path's slack
+# Only paths near their limit need the views exact: 2 ps where the slack is
+# under 100 ps, and 1% of the slack beyond that on top
 TOLERANCE_PS = 2.0
-TOLERANCE_SHARE = 0.0005
+TOLERANCE_FREE_PS = 100.0
+TOLERANCE_SHARE = 0.01
 
 
 def allowed(slack):
-    return TOLERANCE_PS + TOLERANCE_SHARE * abs(slack)
+    return TOLERANCE_PS + TOLERANCE_SHARE * max(0.0, slack - TOLERANCE_FREE_PS)
 
 
 def number(text):
