@@ -92,3 +92,18 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 what = "unread_input"
 names = ["in_last"]
 reason = "the partition frames the stream by its own beat and plane counts from the header; in_last is only checked against them by an assertion"
+
+# Own checks on planted faults
+[[fault]]
+name = "scan_swap_iter"
+build = "python3 tests/faults/plant.py scan-swap-iter"
+command = "make check-scan-shift-iter CHECK_THREADS=1"
+says = "scan_shift: FAIL chain 5:"
+needs = ["build/srad_iter/final.v"]
+
+[[fault]]
+name = "scan_cut_iter"
+build = "python3 tests/faults/plant.py scan-cut-iter"
+command = "make check-scan-shift-iter CHECK_THREADS=1"
+says = "scan_shift: FAIL chain 2: 0 wrong and"
+needs = ["build/srad_iter/final.v"]

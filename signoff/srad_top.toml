@@ -145,3 +145,44 @@ built = "build/srad_top/bumps.csv"
 [[rebuilt]]
 committed = "signoff/srad_top.power.toml"
 built = "build/srad_top/power_sources.toml"
+
+# Own checks on planted faults
+[[fault]]
+name = "upf_short_row"
+patch = "tests/faults/upf_short_row.patch"
+command = "make check-upf CHECK_THREADS=1"
+says = "upf: refused add_pst_state"
+needs = ["build/srad_top/final.odb"]
+
+[[fault]]
+name = "clamp_open"
+build = "python3 tests/faults/plant.py clamp"
+command = "make check-power-cycle CHECK_THREADS=1"
+says = "FAIL always-on state unknown"
+needs = ["build/srad_top/final.v", "build/srad_iter/final.v"]
+
+[[fault]]
+name = "scan_swap_top"
+build = "python3 tests/faults/plant.py scan-swap-top"
+command = "make check-scan-shift-top CHECK_THREADS=1"
+says = "scan_shift: FAIL chain 15:"
+needs = ["build/srad_top/final.v", "build/srad_iter/final.v"]
+
+[[fault]]
+name = "reset_lost"
+build = "python3 tests/faults/plant.py reset"
+command = "make check-reset-x-netlist CHECK_THREADS=1"
+says = "reset_x: FAIL 1 cycles after rst_n: in_ready 0 out_valid x"
+needs = ["build/srad_top/final.v", "build/srad_iter/final.v"]
+
+[[fault]]
+name = "flat_hold_miss"
+build = "python3 tests/faults/plant.py flat-hold"
+command = "make levels-timing"
+says = "levels flat/func_FF: FAIL"
+
+[[fault]]
+name = "boundary_hold_better"
+build = "python3 tests/faults/plant.py boundary-hold"
+command = "make levels-timing"
+says = "levels boundary/func_FF: FAIL"
