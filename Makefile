@@ -171,8 +171,9 @@ clean-srad_iter:
 	  $(ITER)/*.odb $(ITER)/*.def $(ITER)/*.v $(ITER)/*.png $(ITER)/*.txt $(ITER)/*.spef $(ITER)/*.sdc \
 	  $(ITER)/*.gds
 
-# The top level's flow
+# The top level's flow, and the hand-off of both levels
 -include flow/srad_top.mk
+-include flow/handoff.mk
 
 # Function checks of the sign-off on both levels. Each run gets its own
 # folder, since a run empties the one it writes.
