@@ -1588,17 +1588,17 @@ rail enabled (see "Power sequencing").
    * - ``scan_in[0]`` to ``[3]``
      - top chains 0 to 3
      - ``clk``
-     - 780, 780, 780, 781 (run T-H9)
+     - 637, 637, 638, 638 (run T-H12)
      - a Hilbert curve over the die
    * - ``scan_in[4]``
      - top chain 4
      - ``ring_clk``
-     - 284 (run T-H9)
+     - 284 (run T-H12)
      - a Hilbert curve over the die
    * - ``scan_in[5 + 8*p + j]``
      - chain ``j`` of ``u_iter<p>``
      - partition ``clk``
-     - equal within one flip-flop
+     - 714 each (run I18)
      - a serpentine over 10.8 um bands of the core
 
 The chains are stitched after the first global placement, by where the
@@ -1607,7 +1607,8 @@ clocks or supplies, and none ends on a synchroniser's first stage, because
 the stitch puts each second stage right behind its first. Each chain enters
 through a port buffer that repair may not remove (run I14, run record
 "Partition routing and sign-off"), and ``scan_en`` enters through one port
-buffer and a repaired tree. In ``func`` the scan ports are quiet and take a
+buffer and a repaired tree. Each of these port buffers is placed at its port
+(see "Partition views and boundary budgets"). In ``func`` the scan ports are quiet and take a
 quarter of the period (250 ps, 2.5 ns on ``ring_clk``), and in ``shift`` the
 tester takes 4 ns of each 10 ns cycle on either side.
 
