@@ -70,6 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stall",
+      "+test=handover",
       "+test=volumes",
       "+test=powerdown",
       "+test=commit",

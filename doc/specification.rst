@@ -2080,6 +2080,9 @@ the engine must ignore.
    * - ``stall``
      - 8, 8
      - the output held off for about 1,200 cycles in mid-plane
+   * - ``handover``
+     - 51 volumes of 1
+     - one-plane volumes whose measured scales differ from each neighbour's
    * - ``volumes``
      - 1, 2, 16, 1, 2
      - up to four volumes inside the engine, each with its own plane count,
@@ -2153,6 +2156,14 @@ watchdog fails a run that moves no beat and no ring word for 60,000 cycles.
      - ``m_axis_tready`` held low for 1,200 to 2,400 cycles in mid-plane and
        near the end of a volume, while probe volumes keep the input streaming
      - every beat matches, at least two stalls applied
+   * - ``handover``
+     - each ``tuser`` beat offered 112 to 136 cycles after the last beat of
+       the volume before, two volumes at each offset, so that both staging
+       buffers take a header in the cycle in which the scale before becomes
+       known. The rest of each volume follows a plane time and 76 cycles
+       after the last beat before.
+     - every beat matches, each ``tuser`` beat is taken at its offset and the
+       rest of each volume without a refusal
    * - ``volumes``
      - volumes of 1, 2, 16, 1 and 2 planes, each with its own step, schedule
        and box, random gaps and random ready, then the last volume alone

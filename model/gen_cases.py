@@ -154,6 +154,9 @@ CASES = {
         *one_plane_run(20),
         volume_spec(36, looks=2, step=32),
     ]),
+    "handover": dict(junk=True, volumes=[
+        volume_spec(1, looks=1 + i % 5) for i in range(51)
+    ]),
     "volumes": dict(junk=True, volumes=[
         volume_spec(1, looks=2, step=32),
         volume_spec(2, looks=4, step=24),

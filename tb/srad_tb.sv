@@ -61,6 +61,11 @@ module srad_tb;
   localparam int LAST_BEAT_POINTS = 6;
   localparam int SCALE_SETTLE_CYCLES = 300;
 
+  // Handover sweep: offsets of the tuser beat around the 128 cycles in which a scale is known, and
+  // a plane time with its 64 stall cycles and a margin
+  localparam int HANDOVER_FIRST = 112;
+  localparam int HANDOVER_PACE = PLANE_CYCLES + 76;
+
   // Read-back bounds in ring cycles
   localparam int STATUS_LIMIT = 48;
   localparam int COMMIT_LIMIT = 100;
@@ -900,13 +905,15 @@ module srad_tb;
     end
   end
 
-  // Send count beats from just after a clk edge
+  // Send count beats from just after a clk edge, starting at beat skip
   // An aborted stream drops tvalid at once, which only a power-down or a reset does.
+  longint last_accept_cycle = 0;
+
   task automatic send_stream(input bit from_case, input int base, input int count, input int label,
-                             input bit first_is_tuser);
+                             input bit first_is_tuser, input int skip = 0);
     int sent;
     bit accepted;
-    sent = 0;
+    sent = skip;
     while (sent < count) begin
       if (source_abort) begin
         break;
@@ -935,6 +942,7 @@ module srad_tb;
         accepted = (rst_n === 1'b1 && s_axis_tready === 1'b1);
         if (accepted) begin
           last_progress_cycle = cycle;
+          last_accept_cycle = cycle;
           if (from_case) begin
             volume_beats[label]++;
           end
@@ -1736,6 +1744,66 @@ module srad_tb;
     end
   endtask
 
+  // Handover run: tuser beats swept across the cycle in which the previous scale becomes known
+  // Each tuser beat is offered a set number of cycles after the last beat of the volume before, two
+  // volumes at each offset, so that both staging buffers meet the cycle in which that volume's scale
+  // is known. The rest of the volume is held back until HANDOVER_PACE cycles after the last beat
+  // before, by which time the older staging buffer has been read out and the new volume's header
+  // can start at once.
+  task automatic handover_source();
+    longint previous_last;
+    longint rest_start;
+    previous_last = 0;
+    clk_wait(1);
+    for (int v = 0; v < volume_count; v++) begin
+      int offset;
+      while (!permission[v]) begin
+        clk_wait(1);
+      end
+
+      // Offer the tuser beat at its offset
+      offset = HANDOVER_FIRST + (v - 1) / 2;
+      if (v > 0) begin
+        if (v >= 2 && vol_scale_meas[v - 1] == vol_scale_meas[v - 2]) begin
+          fail($sformatf("handover: volumes %0d and %0d measure the same scale %04h, so volume %0d tests nothing",
+                         v - 2, v - 1, vol_scale_meas[v - 1], v));
+        end
+        while (cycle < previous_last + offset - 1) begin
+          @(posedge clk);
+        end
+        #(clk_skew);
+      end
+      send_stream(1'b1, vol_in_base[v], 1, v, 1'b1);
+      if (v == 0) begin
+        previous_last = tuser_cycle[0] - HANDOVER_FIRST;
+      end else begin
+        note($sformatf("handover: volume %0d tuser taken %0d cycles after the last beat of volume %0d", v,
+                       tuser_cycle[v] - previous_last, v - 1));
+        if (tuser_cycle[v] - previous_last != offset) begin
+          fail($sformatf("handover: volume %0d tuser taken %0d cycles after the last beat before it, planned %0d",
+                         v, tuser_cycle[v] - previous_last, offset));
+        end
+      end
+
+      // Send the rest of the volume, which staging must take without a refusal
+      // The first volume is paced as if the one before had ended at the first offset, which leaves
+      // the commit of the second volume time to land.
+      while (cycle < previous_last + HANDOVER_PACE - PLANE_BEATS) begin
+        @(posedge clk);
+      end
+      #(clk_skew);
+      rest_start = cycle;
+      send_stream(1'b1, vol_in_base[v], vol_sent[v], v, 1'b1, 1);
+      if (last_accept_cycle - rest_start + 1 != vol_sent[v] - 1) begin
+        fail($sformatf("handover: volume %0d took %0d cycles for its last %0d beats, staging was not free",
+                       v, last_accept_cycle - rest_start + 1, vol_sent[v] - 1));
+      end
+      previous_last = last_accept_cycle;
+      expected_scale = vol_scale_meas[v];
+      source_done[v] = 1'b1;
+    end
+  endtask
+
   // Probe volumes behind the case, so that the input keeps streaming while the output stalls
   task automatic tail_traffic(input int count, input int planes);
     commit_settings(identity_settings(planes), $sformatf("%0d-plane probes", planes));
@@ -2295,6 +2363,14 @@ module srad_tb;
         if (stall_applied < 2) begin
           fail($sformatf("stall: only %0d output stalls applied", stall_applied));
         end
+      end
+      "handover": begin
+        source_valid_percent = 100;
+        sink_ready_percent = 100;
+        fork
+          handover_source();
+          control_case(0);
+        join
       end
       "volumes": begin
         source_valid_percent = 75;
