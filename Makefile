@@ -205,9 +205,11 @@ kit-views:
 ci-function srad_iter-early srad_top-early: kit-views
 
 # Whole sign-off: every level rebuilt to GDS, the command run on the
-# partition and then the top, and the project's own checks. Every step runs
-# even after a failure, and the target fails if any of them did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# partition and then the top, the project's own checks, the level check and
+# the hand-off views. Every step runs even after a failure, and the target
+# fails if any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv,
+# and SIGNOFF_ARGS=--release applies the release bars, which compare the
+# figures with that record.
 SIGNOFF_ARGS ?=
 
 signoff: kit-views srad_iter srad_top
@@ -216,6 +218,7 @@ signoff: kit-views srad_iter srad_top
 	signoff run signoff/srad_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/srad_top || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) levels || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # Checks across the levels, from both sign-off reports and the flat timing
