@@ -2213,8 +2213,10 @@ watchdog fails a run that moves no beat and no ring word for 60,000 cycles.
      - the ``limits`` case
      - every beat matches
 
-Sign-off's bench check runs every run of the table but ``limits`` on the RTL
-and on the netlists.
+Sign-off's bench check runs every run of the table on the RTL, and its
+gate-level simulation runs them all on the synthesized and the final
+netlists. The partition's sign-off runs ``workload`` alone, with the
+partition standing as ``u_iter0`` to ``u_iter3`` of the top.
 
 Own checks
 ~~~~~~~~~~

@@ -13,13 +13,13 @@ table cover the runs that decided something, failed ones included.
    :alt: routed top, four partitions along the outer edges of the L
 
 The pictures in ``img/`` are those of the flow's picture stages
-(``build/srad_iter/routed.png`` and the like) from the runs I17 and T-H11,
+(``build/srad_iter/routed.png`` and the like) from the runs I19 and T-H13,
 reduced to 8-bit colour and at most 1,000 pixels a side.
 
 Table of runs
 -------------
 
-Partition runs are I01 to I17 and top runs carry a ``T-`` prefix. The source
+Partition runs are I01 to I19 and top runs carry a ``T-`` prefix. The source
 column tells where the slack comes from: ``place`` is the flow's own timing
 after placement with an ideal clock, ``tree`` the flow's own after the clock
 tree, ``route`` the flow's own on its extraction of the routed layout,
@@ -589,6 +589,69 @@ views, so its figures are estimates too.
      - 0
      - 57.8%
      - 18,898 placed
+   * - I18
+     - iter
+     - views with derates, scan port buffers at their ports, minimum input
+       budgets from flat timing (commit 722adbd); hold repair on the routed
+       database (ce1af74)
+     - GDS
+     - sign-off, timing only
+     - +93.2
+     - 0
+     - +7.9 TT
+     - 0
+     - 0
+     - 57.9%
+     - 23,577 placed
+   * - T-H12
+     - top
+     - the same commits, rebuilt on the views of I18
+     - GDS
+     - sign-off, timing only
+     - +127.7
+     - 0
+     - +15.9 FF
+     - n/r
+     - 0
+     - 57.8%
+     - 19,190 placed
+   * - T-H12
+     - both
+     - flat timing of I18 and T-H12
+     - GDS
+     - flat
+     - +87.7
+     - 0
+     - +10.3 FF
+     - n/r
+     - 0
+     - \-
+     - \-
+   * - I19
+     - iter
+     - whole sign-off from a clean checkout of commit 6a20923, same layout as
+       I18
+     - GDS
+     - sign-off
+     - +93.2
+     - 0
+     - +7.9 TT
+     - 0
+     - 0
+     - 57.9%
+     - 23,577 placed
+   * - T-H13
+     - top
+     - the same run, same layout as T-H12
+     - GDS
+     - sign-off
+     - +127.7
+     - 0
+     - +15.9 FF
+     - n/r
+     - 0
+     - 57.8%
+     - 19,190 placed
 
 Notes on the columns:
 
@@ -628,6 +691,9 @@ Records
   I15, I15-ECO)
 - `Partition sign-off, first whole runs <srad_iter_signoff.rst>`_ (I17)
 - `Top sign-off, first whole runs <srad_top_signoff.rst>`_ (T-H11)
+- `Boundary budgets and partition views <boundary.rst>`_ (I18, T-H12)
+- `Sign-off from a clean checkout and release 1.0 <release.rst>`_ (I19,
+  T-H13)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)

@@ -4,34 +4,34 @@ srad_iter,bench_plane_stall_cycles,38
 srad_iter,bench_voxels_per_cycle,0.996
 srad_iter,bench_window_end_ns,46502
 srad_iter,bench_window_start_ns,21821
-srad_iter,cell_area_um2,3766.95
+srad_iter,cell_area_um2,3819.65
 srad_iter,core_area_um2,13966.9
 srad_iter,die_area_um2,14099.6
 srad_iter,excepted_endpoints,0
 srad_iter,exceptions,2
-srad_iter,hold_slack_ns,0.008089
+srad_iter,hold_slack_ns,0.007888
 srad_iter,period_ns,1
-srad_iter,power_mw,27.7616
-srad_iter,setup_slack_ns,0.087281
+srad_iter,power_mw,27.7433
+srad_iter,setup_slack_ns,0.093153
 srad_iter,synth_cells,18241
 srad_iter,timed_endpoints,24454
-srad_iter,wire_length_um,120911
+srad_iter,wire_length_um,121699
 srad_top,bench_lanes,1
 srad_top,bench_plane_stall_cycles,38
 srad_top,bench_voxels_per_cycle,0.996
 srad_top,bench_window_end_ns,46502
 srad_top,bench_window_start_ns,21821
-srad_top,cell_area_um2,2513.04
+srad_top,cell_area_um2,2527.63
 srad_top,core_area_um2,107086
 srad_top,die_area_um2,108504
 srad_top,excepted_endpoints,582
 srad_top,exceptions,18
-srad_top,hold_slack_ns,0.012465
+srad_top,hold_slack_ns,0.015859
 srad_top,max_delays_ns,1
 srad_top,period_ns,1
-srad_top,power_mw,121.641
-srad_top,setup_slack_ns,0.051814
+srad_top,power_mw,121.598
+srad_top,setup_slack_ns,0.1277
 srad_top,sustained_rate_ratio,1.05825
-srad_top,synth_cells,10183
+srad_top,synth_cells,9878
 srad_top,timed_endpoints,13647
-srad_top,wire_length_um,126019
+srad_top,wire_length_um,125523
