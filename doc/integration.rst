@@ -315,8 +315,8 @@ The static-drop budget of the block covers the path from the bumps to the
 cells. It is 2.4% of 0.7 V at the power of the sustained workload (2.0% in the
 top and 0.4% in the partitions), which is the 3% limit at 1.25 times that
 power. The drop in your package and bumps comes on top of it. At the
-121.6 mW of the workload (TT, of which 27.8 mW in each partition) the last
-sign-off measured the following drops, which rest on the SRAM power
+121.6 mW of the workload (TT, of which 27.7 mW in each partition) the
+sign-off of runs I19 and T-H13 measured the following drops, which rest on the SRAM power
 estimates and are therefore estimates too:
 
 .. list-table::
@@ -327,17 +327,17 @@ estimates and are therefore estimates too:
      - partition
      - sum
    * - ``VDD_SRAD``
-     - 1.678%
-     - 0.085%
-     - 1.762%
+     - 1.676%
+     - 0.080%
+     - 1.756%
    * - ``VSS``
-     - 0.742%
-     - 0.090%
-     - 0.832%
+     - 0.741%
+     - 0.083%
+     - 0.825%
    * - ``VDD_AO``
-     - 1.120%
+     - 1.039%
      -
-     - 1.120%
+     - 1.039%
 
 Power intent
 ------------
@@ -535,8 +535,8 @@ from the clock port. In the constraints of the block, each budget refers to
 the clock at the register whose latency is nearest the mean latency of the
 registers of that clock. A 450 ps input budget on ``clk`` therefore leaves
 the block 1,000 - 30 - 450 = 520 ps from the port to its registers, and a
-500 ps output budget leaves it 470 ps. The last sign-off measured these mean
-arrivals at the registers of the top:
+500 ps output budget leaves it 470 ps. The sign-off of run T-H13 measured
+these mean arrivals at the registers of the top:
 
 .. list-table::
    :header-rows: 1
@@ -546,13 +546,13 @@ arrivals at the registers of the top:
      - TT
      - FF
    * - ``clk``
-     - 340 ps
-     - 259 ps
-     - 212 ps
+     - 365 ps
+     - 273 ps
+     - 221 ps
    * - ``ring_clk``
-     - 192 ps
-     - 147 ps
-     - 121 ps
+     - 187 ps
+     - 142 ps
+     - 116 ps
 
 The budgets, as maximum and minimum delay outside the block:
 
@@ -873,8 +873,8 @@ Note the following when you use the views:
 Known limits
 ------------
 
-The last sign-off gave ``SIGNOFF PASS`` at both levels. These are the limits
-that you inherit with the block.
+The sign-off of runs I19 and T-H13 gave ``SIGNOFF PASS`` at both levels.
+These are the limits that you inherit with the block.
 
 .. list-table::
    :header-rows: 1
@@ -893,14 +893,15 @@ that you inherit with the block.
        with the same footprint and pins must take their place.
    * - DRC ran on a sample of windows.
      - The deck of 258 rules ran on 218 of the top's 1,089 windows and on 36
-       of the partition's 160, with no violation. The 219,860 markers of the
-       top (in 15 rules) and the 40,986 of the partition (in 12 rules) lie in
-       rules that stock blocks break too and were not judged. Your full-chip
-       DRC covers the rest.
+       of the partition's 160 in the sign-off, and with two further seeds on
+       384 distinct windows of the top and 67 of the partition, with no
+       violation. The 217,240 markers of the top (in 15 rules) and the 41,305
+       of the partition (in 12 rules) lie in rules that stock blocks break too
+       and were not judged. Your full-chip DRC covers the rest.
    * - ASAP7 has no LVS deck.
      - LVS traced the metal and vias of the GDS to the cells' pins and
-       extracted no device. It found no short, no open of the top's 20,414
-       nets or the partition's 24,713, and a label on every port. At the top
+       extracted no device. It found no short, no open of the top's 20,714
+       nets or the partition's 25,512, and a label on every port. At the top
        the partitions were traced to their pins and checked inside only at
        their level.
    * - The scan capture cycle was not timed as a separate mode.
