@@ -210,3 +210,34 @@ with the netlist on 254 ports, and each hand-off SDC gives every port a slack
 no better than the project's constraints and at most 14.6 ps worse (the
 spread between early and late latency at SS). The views and their use are in
 the integration notes.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` then ran in a fresh clone of commit
+38954dc, the commit that holds the record above, beside the locked limits.
+It rebuilt both levels from an empty ``build/`` (the same layouts again),
+applied the release bars, which compare every recorded figure with the
+record and allow no open item, and ran the own checks, the level check and
+the hand-off, in 35 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS srad_iter: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 197 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS srad_top: 32 passed; not applicable: frozen, antenna
+    power_cycle netlist: PASS (139 s): 66024 cycles, two power cycles, 4096 beats matched after each
+    levels: PASS
+    PASS readback of build/handoff/srad_top: all 17 checks passed
+
+The release bars found nothing to fix. The checks that were not applicable
+are so by the design: nothing is frozen by the configuration, the kit
+states no antenna rule, and the partition has no committed view to hold
+equal nor a hardened block of its own. No pending row exists at either
+level. Two notes of the release run stay as limits: the partition's
+sequential equivalence with the RTL is not a full proof (213 of 18,054
+compare points rest on 20,000 random cycles), and both equivalence checks
+compare with ``scan_en`` at 0 and leave the scan outputs out, which the scan
+flush covers.
