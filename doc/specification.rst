@@ -1863,14 +1863,14 @@ scale history).
      - "Partition synthesis and size", T-H9
    * - IR drop, partition
      - 0.4% of 0.7 V = 2.8 mV
-     - sign-off at 27.76 mW: 0.59 mV (0.085%) on ``VDD_SRAD``, 0.63 mV
-       (0.090%) on ``VSS``
-     - I17, "Partition sign-off, first whole runs"
+     - sign-off at 27.74 mW: 0.56 mV (0.080%) on ``VDD_SRAD``, 0.58 mV
+       (0.083%) on ``VSS``
+     - I19, "Sign-off from a clean checkout and release 1.0"
    * - IR drop, top
      - 2.0% of 0.7 V = 14.0 mV
-     - sign-off at 121.6 mW: 11.7 mV (1.678%) on ``VDD_SRAD``, 7.84 mV
-       (1.120%) on ``VDD_AO``, 5.19 mV (0.742%) on ``VSS``
-     - T-H11, "Top sign-off, first whole runs"
+     - sign-off at 121.6 mW: 11.7 mV (1.676%) on ``VDD_SRAD``, 7.27 mV
+       (1.039%) on ``VDD_AO``, 5.19 mV (0.741%) on ``VSS``
+     - T-H13, "Sign-off from a clean checkout and release 1.0"
 
 Note that the plane-step figure is the steady state of four chained
 partitions with the output never stalled. The sustained workload of the
@@ -2316,8 +2316,8 @@ Design freeze
 =============
 
 The RTL is frozen. Its content is that of commit 0d33b1f, unchanged at commit
-9b392c8, on which both levels passed the whole sign-off (runs I17 and
-T-H11). A later change to a file under ``rtl/`` needs a reason from a
+9b392c8, on which both levels first passed the whole sign-off (runs I17 and
+T-H11), and at the release commit 38954dc (runs I19 and T-H13). A later change to a file under ``rtl/`` needs a reason from a
 sign-off or flow report, a review finding or a failing test, given in its
 commit message and in the run record that follows it. Testbench, model and flow changes are not bound by the
 freeze.
