@@ -2,8 +2,12 @@
 
 package srad_pkg;
 
-  // Voxel lanes per partition, the sizing parameter
-  localparam int LANES = 1;
+  // Voxel lanes per partition, the sizing parameter. The build chooses it
+  // with SRAD_LANES, since no tool can override a package's localparam.
+`ifndef SRAD_LANES
+`define SRAD_LANES 1
+`endif
+  localparam int LANES = `SRAD_LANES;
 
   localparam int VOXEL_BITS = 12;
   localparam int COND_BITS  = 8;
