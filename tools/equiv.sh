@@ -21,6 +21,7 @@ echo "equiv: reference of $top"
 gatesyn ref --top "$top" --threads "$FLOW_THREADS" \
   $(for lib in $KIT_LIBS_SS; do echo --lib "$lib"; done) \
   --remove-port scan_out --findings "$work/in/ref.findings" \
+  $(for define in ${SRAD_DEFINES:-}; do echo -D "$define"; done) \
   -o "$work/in/ref.v" $files
 cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"

@@ -1,6 +1,6 @@
 # Simulator and netlist steps of the project's own checks
 
-CHECK_DIR := build/checks
+CHECK_DIR := build/checks$(PRODUCT_SUFFIX)
 CHECK_THREADS ?= 3
 
 # Four-state simulation: $(CHECK_SIM) TOP FILE_LIST [+PLUSARG...]

@@ -18,8 +18,14 @@ foreach lib $libs {
 # Bar cells without a scan twin, latches and the crowded small sizes
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*}
 
-# Read the design
-read_rtl -top $top {*}$::env(SYNTH_FILES)
+# Read the design with the product's defines
+set defines {}
+if {[info exists ::env(SRAD_DEFINES)]} {
+  foreach define $::env(SRAD_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_FILES)
 
 # Name the resets
 set resets rst_n
