@@ -1,10 +1,9 @@
 # srad_top flow, included by the Makefile
 
-TOP := build/srad_top
 TOP_FLOW := flow/srad_top
 TOP_SDC := constraints/srad_top.func.sdc
 TOP_SHIFT_SDC := constraints/srad_top.shift.sdc
-TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl $(if $(PRODUCT),$(TOP_FLOW)/settings_$(PRODUCT).tcl)
 
 # Top sources: the partition stays a black box, read from its views
 TOP_RTL ?= rtl/srad_pkg.sv $(filter-out rtl/srad_pkg.sv rtl/srad_iter.sv,$(sort $(wildcard rtl/*.sv)))
@@ -187,7 +186,7 @@ srad_top-picture: srad_top-place
 	  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/image.tcl
 
 srad_top-early: srad_top-place
-	signoff run signoff/srad_top.toml --early $(TOP)/5_place.def
+	signoff run signoff/srad_top$(PRODUCT_SUFFIX).toml --early $(TOP)/5_place.def
 
 srad_top: srad_top-check srad_top-picture srad_top-check-final srad_top-gds srad_top-routed-picture srad_top-flat \
   srad_top-boundary

@@ -1,7 +1,10 @@
 # srad_iter layout settings
 
 set design srad_iter
-set build_dir build/srad_iter
+# Product: release 1.0, or a derivative named by FLOW_PRODUCT, which builds in
+# a folder of its own and sets what differs in settings_PRODUCT.tcl
+set product [expr {[info exists ::env(FLOW_PRODUCT)] ? $::env(FLOW_PRODUCT) : ""}]
+set build_dir build/srad_iter[expr {$product eq "" ? "" : "_$product"}]
 set sdc_func constraints/srad_iter.func.sdc
 
 # Floorplan
@@ -89,3 +92,8 @@ set ir_share_pct 0.4
 set ir_activity 0.2
 set ir_sram_mw {fakeram_256x64 1.8 fakeram7_256x32 1.1}
 set ir_ohms {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8}
+
+# Settings of a derivative
+if {$product ne ""} {
+  source flow/srad_iter/settings_$product.tcl
+}

@@ -15,7 +15,7 @@ puts "boundary: $flow_view, mode $flow_mode, corner $flow_corner"
 
 # Link the top through the partitions' netlists, or through their views
 if {$flow_view eq "flat"} {
-  read_verilog build/srad_iter/final.v
+  read_verilog $partition_dir/final.v
 } else {
   read_lef $partition_lef
   read_liberty [dict get $partition_libs $flow_corner]
@@ -27,7 +27,7 @@ link_design -hier $design
 read_spef $build_dir/final.spef
 if {$flow_view eq "flat"} {
   foreach name $partitions {
-    read_spef -path $name build/srad_iter/final.spef
+    read_spef -path $name $partition_dir/final.spef
   }
 }
 

@@ -76,16 +76,23 @@ proc best_phase {bands pitch} {
   return $best
 }
 set strip [list $x3h [expr {$S - $bump_pad / 2}]]
-set column_bands [list $strip [list $x2h $x3l] [list $x1h $x2l]]
-set column_names {"output strip" "channel u_iter2-u_iter3" "channel u_iter1-u_iter2"}
+set all_bands [dict create \
+  "output strip" $strip \
+  "channel u_iter2-u_iter3" [list $x2h $x3l] \
+  "channel u_iter1-u_iter2" [list $x1h $x2l]]
+if {[lindex $bump_column_bands 0] ne "output strip"} {
+  error "the output strip must be the first band that a bump column is sought over"
+}
+set column_bands [lmap name $bump_column_bands {dict get $all_bands $name}]
 set row_bands [list [list $y1h $y0l]]
 lassign [best_phase $column_bands $bump_pitch] column_score x_phase
 lassign [best_phase $row_bands $bump_pitch] row_score y_phase
 if {![lindex $column_score 0] || ![lindex $row_score 0]} {
   error "no phase of the array puts a bump column over the output strip and a row over the west channel"
 }
-foreach name $column_names hit [lrange $column_score 0 end-1] band $column_bands {
-  puts [format "bump column over the %s: %s (%.2f um inside)" $name [expr {$hit ? "yes" : "no"}] [band_margin $band $x_phase $bump_pitch]]
+dict for {name band} $all_bands {
+  set margin [band_margin $band $x_phase $bump_pitch]
+  puts [format "bump column over the %s: %s (%.2f um inside)" $name [expr {$margin >= 0 ? "yes" : "no"}] $margin]
 }
 puts [format "array phase x %.2f um, y %.2f um" $x_phase $y_phase]
 
@@ -164,6 +171,22 @@ if {![llength $bumps]} {
 set counts [dict create]
 foreach net {VSS VDD_SRAD VDD_AO} {
   dict set counts $net [count_net $bumps $net]
+}
+
+# Count the supply bumps over each partition
+foreach name $partitions {
+  lassign [dict get $boxes $name] xl yl xh yh
+  set count 0
+  foreach bump $bumps {
+    lassign $bump bump_name net x y
+    if {$net eq "VDD_SRAD" && $x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+      incr count
+    }
+  }
+  puts "VDD_SRAD bumps over $name: $count"
+  if {$count < $bump_partition_supply_min} {
+    error "$name has $count VDD_SRAD bumps, fewer than $bump_partition_supply_min"
+  }
 }
 
 # Write the bump list

@@ -8,8 +8,8 @@ foreach hooks {FLOW_HOOKS TOP_HOOKS} {
   }
 }
 set flow_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
-set partition_netlist build/srad_iter/final.v
-set partition_spef build/srad_iter/final.spef
+set partition_netlist $partition_dir/final.v
+set partition_spef $partition_dir/final.spef
 set flat_dir $build_dir/flat
 file mkdir $flat_dir
 puts "flat: mode $flow_mode, corner $flow_corner"

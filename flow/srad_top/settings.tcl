@@ -1,15 +1,20 @@
 # srad_top layout settings
 
 set design srad_top
-set build_dir build/srad_top
+# Product: release 1.0, or a derivative named by FLOW_PRODUCT, which builds in
+# folders of its own and sets what differs in settings_PRODUCT.tcl
+set product [expr {[info exists ::env(FLOW_PRODUCT)] ? $::env(FLOW_PRODUCT) : ""}]
+set product_suffix [expr {$product eq "" ? "" : "_$product"}]
+set build_dir build/srad_top$product_suffix
+set partition_dir build/srad_iter$product_suffix
 set sdc_func constraints/srad_top.func.sdc
 set netlist $build_dir/synth/srad_top.v
 
 # Partition abstract and its timing views, one a corner
 set partition_master srad_iter
 set partitions {u_iter0 u_iter1 u_iter2 u_iter3}
-set partition_lef [expr {[info exists ::env(SRAD_ITER_LEF)] ? $::env(SRAD_ITER_LEF) : "build/srad_iter/views/srad_iter.lef"}]
-set partition_lib [expr {[info exists ::env(SRAD_ITER_LIB)] ? $::env(SRAD_ITER_LIB) : "build/srad_iter/views/srad_iter_$flow_corner.lib"}]
+set partition_lef [expr {[info exists ::env(SRAD_ITER_LEF)] ? $::env(SRAD_ITER_LEF) : "$partition_dir/views/srad_iter.lef"}]
+set partition_lib [expr {[info exists ::env(SRAD_ITER_LIB)] ? $::env(SRAD_ITER_LIB) : "$partition_dir/views/srad_iter_$flow_corner.lib"}]
 set partition_view_dir [file dirname $partition_lib]
 set partition_libs [dict create]
 foreach view {SS TT FF} {
@@ -60,6 +65,9 @@ set top_routing_layer M7
 # Bumps and power grid
 set rail_nets {VDD_AO VDD_SRAD VSS}
 set bump_pitch 50.0
+# Bands that the array's phase seeks a bump column over, in order of need
+set bump_column_bands {"output strip" "channel u_iter2-u_iter3" "channel u_iter1-u_iter2"}
+set bump_partition_supply_min 2
 set bump_pad 16.0
 set bump_points_along 3
 set mesh_width 1.5
@@ -105,3 +113,8 @@ set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # Fill, after routing, as in the partition
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Settings of a derivative
+if {$product ne ""} {
+  source flow/srad_top/settings_$product.tcl
+}
