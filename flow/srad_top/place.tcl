@@ -237,6 +237,38 @@ foreach {layer resistance} $mesh_resistance {
 set_pdnsim_net_voltage -net VDD_AO -voltage $supply_volts
 analyze_power_grid -net VDD_AO -vsrc $build_dir/sources_VDD_AO.csv -voltage_file $report_dir/5_place_VDD_AO.csv
 
+# Estimate the drop of VDD_SRAD and VSS with every partition at its
+# expected power, since the partitions have no power of their own here
+foreach name $partitions {
+  set_pdnsim_inst_power -inst $name -power [expr {$partition_power_mw * 1e-3}]
+}
+set_pdnsim_net_voltage -net VDD_SRAD -voltage $supply_volts
+analyze_power_grid -net VDD_SRAD -vsrc $build_dir/sources_VDD_SRAD.csv -voltage_file $report_dir/5_place_VDD_SRAD.csv
+analyze_power_grid -net VSS -vsrc $build_dir/sources_VSS.csv -voltage_file $report_dir/5_place_VSS.csv
+
+# Report the worst drop of each clamp bank, which stand in the channels
+foreach net {VDD_AO VSS} {
+  set worst [dict create]
+  set fh [open $report_dir/5_place_$net.csv]
+  gets $fh
+  while {[gets $fh line] >= 0} {
+    set fields [split $line ,]
+    set bank [lindex [split [lindex $fields 0] .] 0]
+    if {![string match u_clamp* $bank]} {
+      continue
+    }
+    set volts [lindex $fields end]
+    set drop [expr {$net eq "VSS" ? $volts : $supply_volts - $volts}]
+    if {![dict exists $worst $bank] || $drop > [dict get $worst $bank]} {
+      dict set worst $bank $drop
+    }
+  }
+  close $fh
+  dict for {bank drop} $worst {
+    puts [format "place: %s drop at %s %.3f%%" $net $bank [expr {100.0 * $drop / $supply_volts}]]
+  }
+}
+
 # Estimate congestion in the channels by a trial global route
 # The clock nets are left out, since their trees come later.
 global_route -allow_congestion -skip_large_fanout_nets 1000 -verbose \

@@ -76,6 +76,8 @@ set m7_width 0.544
 set m7_pitch 10.8
 set supply_volts 0.7
 set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
+# Power of one partition on the workload, for the drop estimate at placement
+set partition_power_mw 27.7
 
 # Placement
 set place_density 0.55

@@ -9,3 +9,9 @@
 # output strip.
 set bump_column_bands {"output strip"}
 set bump_partition_supply_min 3
+
+# Power grid
+# Power of one partition for the drop estimate at placement, as the
+# partition's sign-off measured it on the workload (35.1 mW was expected
+# from 1.455 times release 1.0's logic)
+set partition_power_mw 36.6
