@@ -3,6 +3,25 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# Product: release 1.0 at the package's default lane count, or the two-lane
+# derivative with PRODUCT=x2. Each builds in folders of its own and has its
+# own sign-off configurations.
+PRODUCT ?=
+ifeq ($(PRODUCT),)
+SRAD_DEFINES :=
+else ifeq ($(PRODUCT),x2)
+SRAD_DEFINES := SRAD_LANES=2
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_ITER_FUNCTION_CHECKS ?= lock,design,bench
+else
+$(error PRODUCT must be empty (release 1.0) or x2)
+endif
+PRODUCT_SUFFIX := $(if $(PRODUCT),_$(PRODUCT))
+FLOW_PRODUCT := $(PRODUCT)
+ITER := build/srad_iter$(PRODUCT_SUFFIX)
+TOP := build/srad_top$(PRODUCT_SUFFIX)
+export FLOW_PRODUCT SRAD_DEFINES
+
 include flow/common/platform.mk
 include tools/tools.mk
 include tests/tests.mk
@@ -15,10 +34,9 @@ COMMON_INPUTS := $(KIT_INPUTS) flow/common/platform.tcl $(PNR_HOOKS)
 ITER_RTL ?= $(shell python3 flow/common/rtl_files.py srad_iter)
 ITER_KEEP ?=
 
-ITER := build/srad_iter
 ITER_FLOW := flow/srad_iter
 ITER_SDC := constraints/srad_iter.func.sdc
-ITER_SETTINGS := $(ITER_FLOW)/settings.tcl
+ITER_SETTINGS := $(ITER_FLOW)/settings.tcl $(if $(PRODUCT),$(ITER_FLOW)/settings_$(PRODUCT).tcl)
 ITER_LAYOUT_INPUTS := $(COMMON_INPUTS) $(ITER_SETTINGS) $(ITER_SDC)
 
 .PHONY: all ci-flow srad_iter srad_iter-synth srad_iter-floorplan srad_iter-scan srad_iter-pdn \
@@ -152,7 +170,7 @@ srad_iter-views: srad_iter-finish
 	done
 
 srad_iter-early: srad_iter-place
-	signoff run signoff/srad_iter.toml --early $(ITER)/5_place.def
+	signoff run signoff/srad_iter$(PRODUCT_SUFFIX).toml --early $(ITER)/5_place.def
 
 srad_iter: srad_iter-check srad_iter-picture srad_iter-gds srad_iter-routed-picture srad_iter-views \
   srad_iter-equiv-final
@@ -161,7 +179,7 @@ srad_iter: srad_iter-check srad_iter-picture srad_iter-gds srad_iter-routed-pict
 # included flows add to CI_TARGETS
 ci-flow: srad_iter-check srad_iter-equiv
 CI_TARGETS := ci-flow
-ifneq ($(wildcard signoff/srad_iter.toml),)
+ifneq ($(wildcard signoff/srad_iter$(PRODUCT_SUFFIX).toml),)
 CI_TARGETS += srad_iter-early
 endif
 
@@ -178,11 +196,14 @@ clean-srad_iter:
 # Function checks of the sign-off on both levels. Each run gets its own
 # folder, since a run empties the one it writes.
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+CI_ITER_FUNCTION_CHECKS ?= lock,design,bench,coverage
 SIGNOFF_JOBS ?= 8
 
 ci-function:
-	signoff run signoff/srad_top.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_srad_top
-	signoff run signoff/srad_iter.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci_srad_iter
+	signoff run signoff/srad_top$(PRODUCT_SUFFIX).toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_srad_top$(PRODUCT_SUFFIX)
+	signoff run signoff/srad_iter$(PRODUCT_SUFFIX).toml --only $(CI_ITER_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_srad_iter$(PRODUCT_SUFFIX)
 
 # CI: function checks, the partition through placement with its own checks
 # and equivalence, early sign-off of both levels, and the top's floorplan check
@@ -190,6 +211,20 @@ CI_TARGETS += srad_top-early srad_top-check
 
 .PHONY: ci ci-function signoff
 ci: ci-function $(CI_TARGETS)
+
+# The two-lane derivative: any target with -x2 appended, such as
+# srad_iter-x2, signoff-x2 or handoff-x2, runs with PRODUCT=x2. CI runs the
+# derivative's lock, design and bench checks and its partition through
+# placement after release 1.0's.
+ifeq ($(PRODUCT),)
+.PHONY: ci-x2
+ci: ci-x2
+ci-x2: ci-function $(CI_TARGETS)
+	$(MAKE) PRODUCT=x2 ci
+
+%-x2:
+	$(MAKE) PRODUCT=x2 $*
+endif
 
 # SRAM views for sign-off, without the kit's power tables: the
 # specification's fixed figure per SRAM is their whole power
@@ -214,8 +249,10 @@ SIGNOFF_ARGS ?=
 
 signoff: kit-views srad_iter srad_top
 	@status=0; \
-	signoff run signoff/srad_iter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/srad_iter || status=1; \
-	signoff run signoff/srad_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/srad_top || status=1; \
+	signoff run signoff/srad_iter$(PRODUCT_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out build/signoff/srad_iter$(PRODUCT_SUFFIX) || status=1; \
+	signoff run signoff/srad_top$(PRODUCT_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out build/signoff/srad_top$(PRODUCT_SUFFIX) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) levels || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -232,16 +269,18 @@ levels-timing:
 
 # The same on a flat summary with a hold miss, and on a view whose hold on
 # one pin reads 5 ps better than flat, each of which must fail there
+LEVELS_BAD := $(CHECK_DIR)/levels_bad
+
 levels-bad:
-	@mkdir -p build/checks/levels_bad/flat build/checks/levels_bad/boundary
-	@cp build/srad_top/flat/*.txt build/checks/levels_bad/flat/
-	@cp build/srad_top/boundary/*.txt build/checks/levels_bad/boundary/
-	@sed -i 's/hold WNS [0-9.]*/hold WNS -3.0/' build/checks/levels_bad/flat/func_FF.summary.txt
+	@mkdir -p $(LEVELS_BAD)/flat $(LEVELS_BAD)/boundary
+	@cp $(TOP)/flat/*.txt $(LEVELS_BAD)/flat/
+	@cp $(TOP)/boundary/*.txt $(LEVELS_BAD)/boundary/
+	@sed -i 's/hold WNS [0-9.]*/hold WNS -3.0/' $(LEVELS_BAD)/flat/func_FF.summary.txt
 	@awk '$$1 == "pin" && $$3 == "rst_n" && !done { $$5 = $$5 + 5; done = 1 } { print }' \
-	  build/srad_top/boundary/views_func_FF.txt > build/checks/levels_bad/boundary/views_func_FF.txt
-	@python3 flow/check/levels.py --flat build/checks/levels_bad/flat --boundary build/checks/levels_bad/boundary \
-	  > build/checks/levels_bad/levels.log; status=$$?; \
-	  grep -E '^levels( (flat/func_FF|boundary/func_FF))?:' build/checks/levels_bad/levels.log; \
-	  test $$status -ne 0 && grep -q '^levels flat/func_FF: FAIL' build/checks/levels_bad/levels.log && \
-	  grep -q '^levels boundary/func_FF: FAIL' build/checks/levels_bad/levels.log && \
+	  $(TOP)/boundary/views_func_FF.txt > $(LEVELS_BAD)/boundary/views_func_FF.txt
+	@python3 flow/check/levels.py --flat $(LEVELS_BAD)/flat --boundary $(LEVELS_BAD)/boundary \
+	  > $(LEVELS_BAD)/levels.log; status=$$?; \
+	  grep -E '^levels( (flat/func_FF|boundary/func_FF))?:' $(LEVELS_BAD)/levels.log; \
+	  test $$status -ne 0 && grep -q '^levels flat/func_FF: FAIL' $(LEVELS_BAD)/levels.log && \
+	  grep -q '^levels boundary/func_FF: FAIL' $(LEVELS_BAD)/levels.log && \
 	  echo "levels-bad: both spoiled inputs fail as they must"

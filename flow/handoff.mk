@@ -1,7 +1,10 @@
 # Hand-off to chip integration, included by the Makefile after the top's flow
 
-HANDOFF := build/handoff
-HANDOFF_WORK := build/handoff_work
+# Each product hands off from folders of its own, with its own bump
+# assignment. The power intent is the same for both.
+HANDOFF := build/handoff$(PRODUCT_SUFFIX)
+HANDOFF_WORK := build/handoff_work$(PRODUCT_SUFFIX)
+HANDOFF_BUMPS := power/srad_top$(PRODUCT_SUFFIX).bumps.csv
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
@@ -33,7 +36,7 @@ HANDOFF_COPIES = $(foreach level,srad_top srad_iter,$(foreach file,final.odb fin
 handoff-collect:
 	@$(STAGE) collect $(HANDOFF_WORK)/collect.stamp "$(HANDOFF_COPIES)" \
 	  "$(HANDOFF_LAYOUTS) $(HANDOFF_ITER_VIEWS) $(ITER_SETTINGS) $(TOP_SETTINGS) power/srad_top.upf \
-	  power/srad_top.bumps.csv flow/handoff/collect.sh" \
+	  $(HANDOFF_BUMPS) flow/handoff/collect.sh" \
 	  bash flow/handoff/collect.sh
 
 # Write the top's timing view at each corner, and its abstract at SS, from
@@ -46,7 +49,7 @@ handoff-views:
 	  fi; \
 	  $(STAGE) views_$$corner $(HANDOFF_WORK)/views_$$corner.stamp "$$outputs" \
 	    "$(HANDOFF_SESSION_INPUTS) $(TOP_SDC) $(ITER)/views/srad_iter_$$corner.lib $(ITER)/views/srad_iter.lef \
-	    power/srad_top.bumps.csv flow/srad_top/views.tcl" \
+	    $(HANDOFF_BUMPS) flow/srad_top/views.tcl" \
 	    env FLOW_CORNER=$$corner $(call top_pnr,flow/srad_top/views.tcl) || exit 1; \
 	done
 

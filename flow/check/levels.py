@@ -10,11 +10,11 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import boundary  # noqa: E402
 
-IR_SHARE_PCT = 2.4
 IR_LIMIT_PCT = 3.0
 IR_POWER_FACTOR = 1.25
 UTILIZATION_TARGET_PCT = 54.0
@@ -32,12 +32,27 @@ def verdict(name, ok, detail):
         failures.append(name)
 
 
-def load_report(path):
+def load_report(path, name):
     try:
         with open(path) as handle:
-            return json.load(handle)
+            report = json.load(handle)
     except (OSError, ValueError) as error:
         verdict(f"report {path}", False, f"cannot be read ({error})")
+        return None
+    if report.get("name") != name:
+        verdict(f"report {path}", False, f"is the run of {report.get('name')}, not of {name}")
+        return None
+    return report
+
+
+def ir_share(path):
+    """The level's static drop limit at workload power, from its locked limits."""
+    try:
+        with open(path, "rb") as handle:
+            value = tomllib.load(handle)["limits"]["ir_drop_pct"]
+        return float(value)
+    except (OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
+        verdict(f"ir_share {path}", False, f"no [limits] ir_drop_pct ({error})")
         return None
 
 
@@ -58,10 +73,21 @@ def drops(report, path):
     return found
 
 
-def check_ir(iter_report, top_report, iter_path, top_path):
+def check_ir(iter_report, top_report, iter_path, top_path, iter_limits, top_limits):
     iter_drops = drops(iter_report, iter_path)
     top_drops = drops(top_report, top_path)
     if not iter_drops or not top_drops:
+        return
+
+    # Take the sum of the levels' shares as the limit at workload power
+    # Rounding keeps 0.2 + 2.2 at 2.4, as the limits files mean it.
+    shares = [ir_share(iter_limits), ir_share(top_limits)]
+    if None in shares:
+        return
+    share_pct = round(sum(shares), 6)
+    if share_pct * IR_POWER_FACTOR > IR_LIMIT_PCT + 1e-9:
+        verdict("ir_share", False, f"{shares[0]:g} % in the partition + {shares[1]:g} % in the top exceed "
+                f"{IR_LIMIT_PCT} % at {IR_POWER_FACTOR} times the workload power")
         return
 
     # Add the partition's own drop to the top's on the rails that reach it
@@ -77,8 +103,8 @@ def check_ir(iter_report, top_report, iter_path, top_path):
         scaled = total * IR_POWER_FACTOR
         parts = f"{top_drops[net]:.3f} % in the top alone" if net == "VDD_AO" else \
             f"{inner:.3f} % in the partition + {top_drops[net]:.3f} % in the top"
-        verdict(f"ir_sum/{net}", total <= IR_SHARE_PCT,
-                f"{parts} = {total:.3f} % at workload power (at most {IR_SHARE_PCT}), "
+        verdict(f"ir_sum/{net}", total <= share_pct,
+                f"{parts} = {total:.3f} % at workload power (at most {share_pct:g}), "
                 f"{scaled:.3f} % at {IR_POWER_FACTOR} times (at most {IR_LIMIT_PCT})")
 
 
@@ -211,21 +237,42 @@ def check_slvt(iter_netlist, top_netlist):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--iter-report", default="build/signoff/srad_iter/report.json")
-    parser.add_argument("--top-report", default="build/signoff/srad_top/report.json")
-    parser.add_argument("--flat", default="build/srad_top/flat")
-    parser.add_argument("--boundary", default="build/srad_top/boundary")
-    parser.add_argument("--iter-netlist", default="build/srad_iter/final.v")
-    parser.add_argument("--top-netlist", default="build/srad_top/final.v")
+    parser.add_argument("--product", default=os.environ.get("FLOW_PRODUCT", ""),
+                        help="x2 for the two-lane derivative, empty for release 1.0; sets every default below")
+    parser.add_argument("--iter-report")
+    parser.add_argument("--top-report")
+    parser.add_argument("--flat")
+    parser.add_argument("--boundary")
+    parser.add_argument("--iter-netlist")
+    parser.add_argument("--top-netlist")
     parser.add_argument("--timing-only", action="store_true",
                         help="judge flat timing, latency and the boundary paths alone, without the sign-off reports")
     options = parser.parse_args()
+    if not re.fullmatch(r"\w*", options.product):
+        parser.error(f"unknown product {options.product!r}")
+
+    # Take the product's own build, reports and limits
+    suffix = f"_{options.product}" if options.product else ""
+    iter_name = f"srad_iter{suffix}"
+    top_name = f"srad_top{suffix}"
+    defaults = {
+        "iter_report": f"build/signoff/{iter_name}/report.json",
+        "top_report": f"build/signoff/{top_name}/report.json",
+        "flat": f"build/{top_name}/flat",
+        "boundary": f"build/{top_name}/boundary",
+        "iter_netlist": f"build/{iter_name}/final.v",
+        "top_netlist": f"build/{top_name}/final.v",
+    }
+    for key, value in defaults.items():
+        if getattr(options, key) is None:
+            setattr(options, key, value)
 
     if not options.timing_only:
-        iter_report = load_report(options.iter_report)
-        top_report = load_report(options.top_report)
+        iter_report = load_report(options.iter_report, iter_name)
+        top_report = load_report(options.top_report, top_name)
         if iter_report is not None and top_report is not None:
-            check_ir(iter_report, top_report, options.iter_report, options.top_report)
+            check_ir(iter_report, top_report, options.iter_report, options.top_report,
+                     f"signoff/{iter_name}.limits.toml", f"signoff/{top_name}.limits.toml")
         if iter_report is not None:
             check_utilization(iter_report, options.iter_report)
     check_flat(options.flat)

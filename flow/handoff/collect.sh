@@ -3,7 +3,10 @@
 
 set -euo pipefail
 
-out=build/handoff
+# Take the product's own build and bump assignment, release 1.0's by default
+suffix=${FLOW_PRODUCT:+_$FLOW_PRODUCT}
+out=build/handoff$suffix
+bumps=power/srad_top$suffix.bumps.csv
 mkdir -p "$out/srad_top" "$out/srad_iter"
 
 # Check that one extraction serves every corner
@@ -23,24 +26,25 @@ done
 # Copy each level's final layout, netlist and parasitics
 for level in srad_top srad_iter; do
   for file in final.odb final.def final.gds final.v; do
-    cp "build/$level/$file" "$out/$level/$file"
+    cp "build/$level$suffix/$file" "$out/$level/$file"
   done
   for corner in SS TT FF; do
-    cp "build/$level/final.spef" "$out/$level/final_$corner.spef"
+    cp "build/$level$suffix/final.spef" "$out/$level/final_$corner.spef"
   done
   echo "collect: $level database, DEF, GDS, netlist and SPEF copied"
 done
 
 # Copy the partition's views, the power intent and the bump assignment
-cp build/srad_iter/views/srad_iter.lef "$out/srad_iter/"
+cp "build/srad_iter$suffix/views/srad_iter.lef" "$out/srad_iter/"
 for corner in SS TT FF; do
-  cp "build/srad_iter/views/srad_iter_$corner.lib" "$out/srad_iter/"
+  cp "build/srad_iter$suffix/views/srad_iter_$corner.lib" "$out/srad_iter/"
 done
-cp power/srad_top.upf power/srad_top.bumps.csv "$out/srad_top/"
+cp power/srad_top.upf "$out/srad_top/"
+cp "$bumps" "$out/srad_top/srad_top.bumps.csv"
 echo "collect: partition views, UPF and bumps copied"
 
 # Hold the bump assignment to the one the layout was built with
-if ! cmp -s power/srad_top.bumps.csv build/srad_top/bumps.csv; then
-  echo "collect: power/srad_top.bumps.csv differs from build/srad_top/bumps.csv, from which the grid was built"
+if ! cmp -s "$bumps" "build/srad_top$suffix/bumps.csv"; then
+  echo "collect: $bumps differs from build/srad_top$suffix/bumps.csv, from which the grid was built"
   exit 1
 fi

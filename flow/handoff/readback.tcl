@@ -2,9 +2,9 @@
 
 set flow_corner SS
 source flow/srad_top/settings.tcl
-set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff/srad_top"}]
-set partition_dir build/handoff/srad_iter
-set work_dir [expr {[info exists ::env(HANDOFF_WORK)] ? $::env(HANDOFF_WORK) : "build/handoff_work/readback"}]
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff$product_suffix/srad_top"}]
+set partition_dir build/handoff$product_suffix/srad_iter
+set work_dir [expr {[info exists ::env(HANDOFF_WORK)] ? $::env(HANDOFF_WORK) : "build/handoff_work$product_suffix/readback"}]
 set bump_file $handoff_dir/$design.bumps.csv
 set corners {SS TT FF}
 file mkdir $work_dir

@@ -8,9 +8,9 @@ foreach hooks {FLOW_HOOKS TOP_HOOKS} {
   }
 }
 set flow_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
-set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff/srad_top"}]
+set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff$product_suffix/srad_top"}]
 set handoff_sdc $handoff_dir/$design.$flow_mode.$flow_corner.sdc
-set reference build/handoff_work/sdc/$design.$flow_mode.$flow_corner.slack.txt
+set reference build/handoff_work$product_suffix/sdc/$design.$flow_mode.$flow_corner.slack.txt
 # Allow for rounding to 0.1 ps
 set rounding 0.5
 

@@ -8,8 +8,8 @@ foreach hooks {FLOW_HOOKS TOP_HOOKS} {
     source $::env($hooks)
   }
 }
-set handoff_dir build/handoff/srad_top
-set work_dir build/handoff_work/views
+set handoff_dir build/handoff$product_suffix/srad_top
+set work_dir build/handoff_work$product_suffix/views
 file mkdir $handoff_dir $work_dir
 
 # Read the final layout with the partition's view of this corner
@@ -53,7 +53,7 @@ if {$flow_corner eq "SS"} {
   }]
   puts $out "die [join $points { }]"
   set reach [expr {$bump_pad / 2}]
-  set csv [open power/srad_top.bumps.csv]
+  set csv [open power/srad_top$product_suffix.bumps.csv]
   gets $csv
   set bumps 0
   while {[gets $csv line] >= 0} {

@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 """Faults planted in a copy of the build"""
 
-# Usage: plant.py scan-swap-iter | scan-cut-iter | scan-swap-top | clamp | reset | flat-hold | boundary-hold
+# Usage: plant.py [--product NAME] scan-swap-iter | scan-cut-iter | scan-swap-top | clamp | reset |
+#   flat-hold | boundary-hold
 # Every path is relative, so that the fault lands in the copy that the
 # sign-off made and never in the real build behind the checkout's link.
+# The product (x2 for the two-lane derivative) comes from --product or from
+# FLOW_PRODUCT, and release 1.0's build is taken without either.
 
+import argparse
 import os
 import re
 import subprocess
@@ -13,11 +17,17 @@ import sys
 sys.path.insert(0, "tests/scan_shift")
 import chains  # noqa: E402
 
-ITER_NETLIST = "build/srad_iter/final.v"
-ITER_CHAINS = "build/srad_iter/scan_chains.txt"
-TOP_NETLIST = "build/srad_top/final.v"
-FLAT_SUMMARY = "build/srad_top/flat/func_FF.summary.txt"
-BOUNDARY_VIEWS = "build/srad_top/boundary/views_func_FF.txt"
+ITER_NETLIST = ITER_CHAINS = TOP_NETLIST = FLAT_SUMMARY = BOUNDARY_VIEWS = None
+
+
+def select_product(product):
+    global ITER_NETLIST, ITER_CHAINS, TOP_NETLIST, FLAT_SUMMARY, BOUNDARY_VIEWS
+    suffix = f"_{product}" if product else ""
+    ITER_NETLIST = f"build/srad_iter{suffix}/final.v"
+    ITER_CHAINS = f"build/srad_iter{suffix}/scan_chains.txt"
+    TOP_NETLIST = f"build/srad_top{suffix}/final.v"
+    FLAT_SUMMARY = f"build/srad_top{suffix}/flat/func_FF.summary.txt"
+    BOUNDARY_VIEWS = f"build/srad_top{suffix}/boundary/views_func_FF.txt"
 
 
 def read(path):
@@ -107,18 +117,23 @@ FAULTS = {
 
 
 def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in FAULTS:
-        print(f"usage: plant.py {' | '.join(FAULTS)}")
-        return 2
+    parser = argparse.ArgumentParser(description="Plant a fault in a sign-off copy of the build")
+    parser.add_argument("--product", default=os.environ.get("FLOW_PRODUCT", ""),
+                        help="x2 for the two-lane derivative, empty for release 1.0")
+    parser.add_argument("fault", choices=list(FAULTS))
+    options = parser.parse_args()
+    if not re.fullmatch(r"\w*", options.product):
+        parser.error(f"unknown product {options.product!r}")
+    select_product(options.product)
 
     # Refuse the checkout itself, whose build is a link to the real one
     if os.path.islink("build"):
         print("plant: build is a link, so this is not a sign-off copy; nothing changed")
         return 1
 
-    problem = FAULTS[sys.argv[1]]()
+    problem = FAULTS[options.fault]()
     if problem:
-        print(f"plant: {sys.argv[1]} not planted, {problem}")
+        print(f"plant: {options.fault} not planted, {problem}")
         return 1
     return 0
 

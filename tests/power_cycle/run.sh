@@ -6,10 +6,13 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 variant=${1:-netlist}
-out=build/checks/power_cycle/$variant
-top_netlist=${CHECK_TOP_NETLIST:-build/srad_top/final.v}
-iter_netlist=${CHECK_ITER_NETLIST:-build/srad_iter/final.v}
-cells=${CHECK_CELLS:-build/checks/cells/asap7_cells.v}
+# Take the product's own build and check folder, release 1.0's by default
+suffix=${FLOW_PRODUCT:+_$FLOW_PRODUCT}
+checks=${CHECK_DIR:-build/checks$suffix}
+out=$checks/power_cycle/$variant
+top_netlist=${CHECK_TOP_NETLIST:-build/srad_top$suffix/final.v}
+iter_netlist=${CHECK_ITER_NETLIST:-build/srad_iter$suffix/final.v}
+cells=${CHECK_CELLS:-$checks/cells/asap7_cells.v}
 start=$SECONDS
 
 verdict() {
@@ -28,8 +31,11 @@ files=$out/files.f
 # Gather the sources and the forces of the switched rail
 case $variant in
   rtl)
-    echo "power_cycle: RTL of srad_top, partition outputs forced while the rail is off"
-    python3 flow/common/rtl_files.py srad_top | tr ' ' '\n' > "$files"
+    echo "power_cycle: RTL of srad_top${SRAD_DEFINES:+ with $SRAD_DEFINES}, partition outputs forced while the rail is off"
+    for define in ${SRAD_DEFINES:-}; do
+      echo "+define+$define"
+    done > "$files"
+    python3 flow/common/rtl_files.py srad_top | tr ' ' '\n' >> "$files"
     printf '%s\n' sim/asap7_cells.sv sim/fakeram_models.sv >> "$files"
     python3 tests/power_cycle/rail_view.py --rtl-partition rtl/srad_iter.sv \
       --out "$out/srad_rail_view.sv" || verdict FAIL "rail view"

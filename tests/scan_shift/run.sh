@@ -6,12 +6,15 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 variant=${1:-iter}
-out=build/checks/scan_shift/$variant
-top_netlist=${CHECK_TOP_NETLIST:-build/srad_top/final.v}
-iter_netlist=${CHECK_ITER_NETLIST:-build/srad_iter/final.v}
-iter_chains=${CHECK_ITER_CHAINS:-build/srad_iter/scan_chains.txt}
-top_chains=${CHECK_TOP_CHAINS:-build/srad_top/scan_chains.txt}
-cells=${CHECK_CELLS:-build/checks/cells/asap7_cells.v}
+# Take the product's own build and check folder, release 1.0's by default
+suffix=${FLOW_PRODUCT:+_$FLOW_PRODUCT}
+checks=${CHECK_DIR:-build/checks$suffix}
+out=$checks/scan_shift/$variant
+top_netlist=${CHECK_TOP_NETLIST:-build/srad_top$suffix/final.v}
+iter_netlist=${CHECK_ITER_NETLIST:-build/srad_iter$suffix/final.v}
+iter_chains=${CHECK_ITER_CHAINS:-build/srad_iter$suffix/scan_chains.txt}
+top_chains=${CHECK_TOP_CHAINS:-build/srad_top$suffix/scan_chains.txt}
+cells=${CHECK_CELLS:-$checks/cells/asap7_cells.v}
 start=$SECONDS
 
 verdict() {
