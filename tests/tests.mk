@@ -4,15 +4,17 @@ include tools/sim.mk
 
 # Final netlists once routed, placed ones until then, each from the
 # product's own build. The top's layout writes no netlist, so one is made
-# from its database.
-CHECK_ITER_NETLIST ?= $(firstword $(wildcard $(ITER)/final.v) $(ITER)/5_place.v)
-CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(TOP)/final.v) $(CHECK_DIR)/srad_top/5_place.v)
-CHECK_ITER_CHAINS ?= $(ITER)/scan_chains.txt
-CHECK_TOP_CHAINS ?= $(TOP)/scan_chains.txt
+# from its database. These are not taken from the environment, because a
+# check that sign-off starts inside make signoff-x2 would otherwise read
+# release 1.0's files, which the outer make exported.
+CHECK_ITER_NETLIST = $(firstword $(wildcard $(ITER)/final.v) $(ITER)/5_place.v)
+CHECK_TOP_NETLIST = $(firstword $(wildcard $(TOP)/final.v) $(CHECK_DIR)/srad_top/5_place.v)
+CHECK_ITER_CHAINS = $(ITER)/scan_chains.txt
+CHECK_TOP_CHAINS = $(TOP)/scan_chains.txt
 export CHECK_DIR CHECK_ITER_NETLIST CHECK_TOP_NETLIST CHECK_ITER_CHAINS CHECK_TOP_CHAINS
 
 CHECK_TOP_DB := $(TOP)/5_place.odb
-CHECK_UPF_DB ?= $(firstword $(wildcard $(TOP)/final.odb) $(CHECK_TOP_DB))
+CHECK_UPF_DB = $(firstword $(wildcard $(TOP)/final.odb) $(CHECK_TOP_DB))
 CHECK_TOP_FROM_DB := $(filter $(CHECK_DIR)/%,$(CHECK_TOP_NETLIST))
 CHECK_INPUTS := $(CHECK_CELLS) $(CHECK_TOP_FROM_DB)
 
