@@ -162,3 +162,71 @@ Second review
      - Planes N-2 and N-1 also wait the normal first-line time, counted in
        cycles so that the end of the stream cannot block them.
      - bench run ``workload`` stall figure
+
+Two-lane derivative
+-------------------
+
+The plan for the two-lane derivative was reviewed in the same way, against
+the requirements and release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DX-1
+     - high
+     - ``LANES`` was a localparam of ``srad_pkg``, which no tool can
+       override. A two-lane build had to edit the package, which broke
+       release 1.0's sources, or it built one lane and its sign-off goal on
+       the bench's lane count failed.
+     - The package takes ``LANES`` from the define ``SRAD_LANES``
+       (default 1), which the derivative's design descriptions and build
+       set.
+     - release 1.0 rebuilt from the changed sources with unchanged final
+       DEF, netlist and GDS checksums at both levels, and its partition
+       netlist proved equal to the changed RTL; the derivative's bench
+       reports two lanes (``FIGURE lanes 2``)
+   * - DX-2
+     - low
+     - The plan said the link doubles its pins at two lanes. It grows from
+       185 to 197 signals (one more 12-bit voxel).
+     - Plan corrected.
+     - the derivative's synthesized partition, whose ``in_`` and ``out_``
+       ports grow by 12 bits each (189 against 177); the top floorplan
+       check's channel fill
+   * - DX-3
+     - high
+     - With release 1.0's two ``VDD_SRAD`` bumps a partition, the top's
+       ``VDD_SRAD`` drop grows from 1.68% at 27.7 mW to about 2.1% at the
+       derivative's 35 mW, beyond the top's 2.0% share.
+     - The split becomes 0.2% in the partition and 2.2% in the top. The
+       partition's width is chosen so that every partition has three
+       ``VDD_SRAD`` bumps, which the bump script enforces.
+     - drop estimate at the derivative's placement; sign-off IR drop of
+       both derivative levels and their sum in the level check
+   * - DX-4
+     - medium
+     - A bump column fits over the output strip and both channels of the
+       south leg only up to a partition width of about 94 um. At the
+       derivative's 99 um the columns miss the elbow channel.
+     - The array is phased on the output strip alone. The channels take
+       ``VDD_AO`` from the mesh's ``VDD_AO`` straps on M8 and M9, which run
+       across the whole die from the west channel's row and the output
+       strip.
+     - the bump script's report of the column over each band; the
+       ``VDD_AO`` drop estimate at each clamp bank at placement
+   * - DX-5
+     - high
+     - The top's configuration checks ``signoff/srad_top.power.toml`` and
+       ``power/srad_top.bumps.csv`` as rebuilt from the flow. The
+       derivative's larger L gives another array, so sharing the files
+       either fails release 1.0's rebuilt check or feeds the derivative's
+       drop from release 1.0's bumps.
+     - The derivative has its own ``signoff/srad_top_x2.power.toml`` and
+       ``power/srad_top_x2.bumps.csv``, each with its own rebuilt entry.
+     - the rebuilt check of both products in their whole sign-off runs

@@ -50,7 +50,8 @@ the partitions isolated. You bring the block up and run it as follows.
    * - 5
      - Send volumes on ``s_axis``, each opened by a ``tuser`` beat, and take
        the results from ``m_axis``.
-     - The engine sustains about one voxel per cycle.
+     - The engine sustains about one voxel per cycle, and the two-lane
+       derivative about two.
    * - 6
      - After the last output beat of the last volume, lower ``pm_pwr_req``.
      - ``s_axis_tready`` falls, the clamps close, the partition clocks stop
@@ -870,6 +871,69 @@ Note the following when you use the views:
   SPEF once for each of ``u_iter0`` to ``u_iter3`` (``read_spef -path``),
   and read the Liberty views of the kit's cells and SRAMs at the corner.
 
+Two-lane derivative
+-------------------
+
+The derivative is the same block at ``LANES`` = 2, built with ``make
+srad_iter-x2 srad_top-x2`` and handed off with ``make handoff-x2`` into
+``build/handoff_x2/``, with the files named as above. Its ports, pin rules,
+clocks, modes, supplies, power intent, budgets and register map are those of
+release 1.0. What differs is the size, the bumps and the rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative
+     - release 1.0
+   * - side ``S`` of the L, legs
+     - 352.08 um, 176.04 um
+     - 329.40 um, 164.70 um
+   * - die polygon
+     - (0, 0), (0, 352.08), (176.04, 352.08), (176.04, 176.04),
+       (352.08, 176.04), (352.08, 0)
+     - as in "Outline and beamformer keep-out"
+   * - bounding square, area of the L
+     - 123,960 um\ :sup:`2`, 92,970 um\ :sup:`2`
+     - 108,504 um\ :sup:`2`, 81,378 um\ :sup:`2`
+   * - partition, lower-left corners
+     - 99.090 x 167.130 um; ``u_iter0`` (1.110, 180.090) R180, ``u_iter1``
+       (6.480, 1.080), ``u_iter2`` (117.456, 1.080), ``u_iter3``
+       (228.432, 1.080)
+     - 90.504 x 155.790 um
+   * - staging SRAMs
+     - input (101.280, 307.920) MY and (157.160, 307.920); output
+       (333.200, 88.560) and (333.200, 45.504)
+     - as above
+   * - ``s_axis`` pins, north edge of the north leg
+     - x = 102.25 to 172.94
+     - x = 93.61 to 161.17
+   * - ``m_axis`` pins, east edge of the south leg
+     - y = 56.65 to 157.07
+     - y = 66.58 to 152.21
+   * - ring and power handshake pins, west edge
+     - y = 67.86 to 70.00
+     - the same
+   * - clock, reset and scan pins, west edge
+     - y = 168.30 to 180.01
+     - y = 156.88 to 168.72
+   * - bumps (``power/srad_top_x2.bumps.csv``)
+     - 33: 17 ``VSS``, 12 ``VDD_SRAD`` (three over each partition), 4
+       ``VDD_AO``; array phase 35.80 um in x, 24.15 um in y
+     - 30: 15 ``VSS``, 8 ``VDD_SRAD``, 7 ``VDD_AO``
+   * - power on the sustained workload (TT)
+     - 157.7 mW, of which 36.6 mW in each partition
+     - 121.6 mW, of which 27.7 mW in each partition
+   * - sustained rate
+     - 1.96 voxels per cycle, at most 22 stall cycles a plane
+     - 0.996 voxels per cycle, at most 38 stall cycles a plane
+
+The derivative's array puts no bump column over the two channels of the
+south leg. Their clamps and link buffers take ``VDD_AO`` from the M8 and M9
+mesh, which your package must feed at all four ``VDD_AO`` bumps. The
+derivative's static-drop budget is 0.2% in the partition and 2.2% in the
+top, 2.4% in all at the workload power as for release 1.0.
+
 Known limits
 ------------
 
@@ -907,11 +971,9 @@ These are the limits that you inherit with the block.
    * - The scan capture cycle was not timed as a separate mode.
      - Sign-off timed ``func`` and ``shift``. A capture with ``scan_en`` at 0
        and ``test_mode`` at 1 rests on those two modes.
-   * - ``LANES`` is 1.
-     - The engine sustains about one voxel per cycle. The sustained workload
+   * - ``LANES`` is 1 in release 1.0.
+     - The engine sustains about one voxel per cycle, and the two-lane
+       derivative about two. The sustained workload
        measured 0.996 voxels per cycle with a worst plane of 38 stall cycles,
-       and the input needs only one beat every four cycles. Two voxels per
-       cycle would need ``LANES`` = 2 (1.919 voxels per cycle in simulation,
-       26,560 cells per partition at synthesis against 18,248), which means a
-       new synthesis, outline and hand-off. The specification gives the
-       figures in "Sizing" and "Plane time and stall budget".
+       and the input needs only one beat every four cycles. The two-lane
+       derivative above sustains two voxels per cycle in a larger L.

@@ -2338,3 +2338,228 @@ The outline froze with the RTL:
    * - partition core sizing
      - 54% of the scan netlist's cells and macros (55.5% placed with taps,
        57.5% routed with the clock tree and repairs)
+
+The package takes ``LANES`` from the define ``SRAD_LANES``, with a default of
+1, so that one checkout builds both products (section "Two-lane derivative").
+That change to ``srad_pkg`` was made after the freeze. The default elaborates
+to the frozen RTL: release 1.0 rebuilt from the changed sources gives the
+same final DEF, netlist and GDS at both levels, byte for byte, and the
+partition's final netlist is proved equal to the changed RTL.
+
+Two-lane derivative
+===================
+
+The derivative is the same engine at ``LANES`` = 2, the value that the plan
+called for, and it sustains the two voxels a cycle of the headline rate.
+Release 1.0 stays as it was signed off. Every name, port prefix, clock, mode,
+supply and target is the same for both products, except that the partition's
+link carries one more voxel (197 signals in place of 185).
+
+Building it
+-----------
+
+You select the derivative with ``PRODUCT=x2`` on the make command line, or
+with a target name that ends in ``-x2`` (``make signoff-x2``). The build
+then defines ``SRAD_LANES=2`` for synthesis, equivalence and the project's
+own simulations, and works in folders of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - derivative
+   * - build folders
+     - ``build/srad_iter``, ``build/srad_top``
+     - ``build/srad_iter_x2``, ``build/srad_top_x2``
+   * - design descriptions
+     - ``designs/srad_iter.json``, ``design.json``
+     - ``designs/srad_iter_x2.json``, ``designs/srad_top_x2.json``
+   * - sign-off configurations
+     - ``signoff/srad_iter.toml``, ``signoff/srad_top.toml``
+     - ``signoff/srad_iter_x2.toml``, ``signoff/srad_top_x2.toml``
+   * - flow settings
+     - ``flow/*/settings.tcl``
+     - the same, then ``flow/*/settings_x2.tcl``
+   * - bump list, power sources
+     - ``power/srad_top.bumps.csv``, ``signoff/srad_top.power.toml``
+     - ``power/srad_top_x2.bumps.csv``, ``signoff/srad_top_x2.power.toml``
+
+The testbench is the same file for both and reads ``LANES`` from the
+package. The derivative's sign-off requires the bench to report two lanes.
+
+Size
+----
+
+Synthesis of the derivative (run D-I02 and D-T02, slow corner, registers
+kept) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells, derivative
+     - cells, release 1.0
+     - estimate
+   * - partition, synthesized
+     - 26,560
+     - 18,248
+     - 22,000
+   * - partition, placed with scan, taps and repair
+     - 29,277
+     - 22,778
+     -
+   * - top, synthesized
+     - 10,353
+     - 9,886
+     - 12,000
+   * - top, placed
+     - 11,512
+     - 10,927
+     -
+
+No logic was added or removed to reach these sizes.
+
+Outline
+-------
+
+The partition's core is sized at 54% of its scan netlist, as in release 1.0:
+4,647.5 um\ :sup:`2` of cells (flip-flops at the size of their scan twins)
+and 4,213.4 um\ :sup:`2` of macros give a core of 16,409 um\ :sup:`2`. Its
+macro columns, datapath spine and pin corners are those of release 1.0.
+
+The aspect ratio is chosen for the L. Two of the four sums that set its side
+``S`` grow with the partition (section "Size of the L"): the south leg's length
+``2m + 5.40 + 3W + 2C + 22.0`` and the gap over the south leg
+``2(m + H + 7.56)``. Both are smallest when they are equal, at
+``H = 1.5 W + 18.0`` um, which for this area is a partition about 99 um wide
+and an aspect ratio of 1.69. At 1.68 the core was 91.5 M5 strap pitches wide
+and the grid generator laid a second set of straps 24 nm from the first over
+the east macros, which the router reported as ten spacing faults (run D-I01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative
+     - release 1.0
+   * - partition die (``W`` x ``H``)
+     - 99.090 x 167.130 um (16,561 um\ :sup:`2`)
+     - 90.504 x 155.790 um
+   * - partition core
+     - 98.550 x 166.590 um
+     - 89.964 x 155.250 um
+   * - west leg ``2m + 2H + C``
+     - 348.30 um
+     - 325.62 um
+   * - south leg ``2m + 5.40 + 3W + 2C + 22.0``
+     - 350.59 um
+     - 324.83 um
+   * - inner strip ``2(m + W + 60.0)``
+     - 320.34 um
+     - 303.17 um
+   * - gap over the south leg ``2(m + H + 7.56)``
+     - 351.54 um
+     - 328.86 um
+   * - side ``S`` (a multiple of 1.08 um), legs
+     - 352.08 um, 176.04 um
+     - 329.40 um, 164.70 um
+   * - bounding square, area of the L
+     - 123,960 um\ :sup:`2`, 92,970 um\ :sup:`2`
+     - 108,504 um\ :sup:`2`, 81,378 um\ :sup:`2`
+   * - channels
+     - 11.88, 11.89 and 11.89 um
+     - 11.88 um
+   * - output strip, inner strip, gap over the south leg
+     - 23.48, 74.76 and 6.75 um
+     - 26.6, 72.0 and 6.75 um
+
+The derivative's sign-off holds the partition's die to at most
+16,562 um\ :sup:`2` and the top's bounding square to at most
+123,961 um\ :sup:`2`.
+
+Bumps and supply
+----------------
+
+A partition draws 36.6 mW on the workload at two lanes (run D-I02), against
+27.7 mW at one, while the SRAMs keep their fixed 11.35 mW. With release
+1.0's two ``VDD_SRAD`` bumps over each partition the top's ``VDD_SRAD`` drop
+would grow in proportion, from 1.68% to about 2.2%. The partition's own drop
+is small (0.090%), so the derivative splits the 2.4% at workload power as
+0.2% in the partition and 2.2% in the top.
+
+The width of the partition and the 50 um pitch are chosen together. A
+partition and a channel span 111.0 um, so no phase of the array puts a
+column over the output strip and both channels of the south leg, and the
+phases that put a column over both channels leave ``u_iter2`` with two
+supply bumps. The derivative's array is therefore phased on the output strip
+alone (bands in ``flow/srad_top/settings_x2.tcl``), and the bump script
+refuses an array that gives a partition fewer than three ``VDD_SRAD`` bumps.
+The script reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative
+     - release 1.0
+   * - phase of the array (x, y)
+     - 35.80 um, 24.15 um
+     - 5.31 um, 12.81 um
+   * - column over the output strip
+     - yes, 8.28 um inside
+     - yes
+   * - column over the channel ``u_iter2``-``u_iter3``
+     - no, 7.37 um outside
+     - yes
+   * - column over the channel ``u_iter1``-``u_iter2`` (elbow)
+     - no, 18.34 um outside
+     - yes
+   * - bumps
+     - 33: 17 ``VSS``, 12 ``VDD_SRAD``, 4 ``VDD_AO``
+     - 30: 15 ``VSS``, 8 ``VDD_SRAD``, 7 ``VDD_AO``
+   * - ``VDD_SRAD`` bumps over each partition
+     - 3
+     - 2
+
+The clamps and link buffers in the two channels of the south leg take
+``VDD_AO`` from the M8 and M9 mesh, whose ``VDD_AO`` straps run every 10 um
+across the whole die and are fed by the bumps of the west channel's row and
+of the output strip. Wider straps were tried and dropped: the deck wants
+1.0 um between straps of 1 um and more, so 1.5 um is the widest strap at a
+2.5 um spacing, and 2.0 um straps at a 12 um period lowered the
+``VDD_SRAD`` estimate by 0.05 points while raising ``VDD_AO``'s by 0.14.
+
+The flow estimates all three rails at placement (``flow/srad_top/place.tcl``)
+with the partitions at their workload power and the top's cells at the slow
+corner's default activity. The estimate ranks floorplans. On release 1.0 it
+read ``VDD_SRAD`` within 0.06 points of sign-off, and ``VDD_AO`` 0.6 points
+above it, because the top's cells draw more at the slow corner than on the
+workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - derivative, estimate
+     - release 1.0, estimate
+     - release 1.0, sign-off
+   * - ``VDD_SRAD``
+     - 2.11%
+     - 1.73%
+     - 1.676%
+   * - ``VDD_AO``
+     - 2.28%
+     - 1.66%
+     - 1.039%
+   * - ``VSS``
+     - 1.04%
+     - 1.42%
+     - 0.741%
+   * - ``VDD_AO`` at the elbow clamps (``u_clamp1``)
+     - 0.20%
+     - 0.22%
+     -
+
+The worst ``VDD_AO`` drop lies at the north end of the inner strip, by the
+input staging SRAMs, and not at the elbow.

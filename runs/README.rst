@@ -14,12 +14,14 @@ table cover the runs that decided something, failed ones included.
 
 The pictures in ``img/`` are those of the flow's picture stages
 (``build/srad_iter/routed.png`` and the like) from the runs I19 and T-H13,
-reduced to 8-bit colour and at most 1,000 pixels a side.
+reduced to 8-bit colour and at most 1,000 pixels a side. Those named
+``*_x2_*`` are the derivative's, from runs D-I02 and D-T02.
 
 Table of runs
 -------------
 
-Partition runs are I01 to I19 and top runs carry a ``T-`` prefix. The source
+Partition runs are I01 to I19 and top runs carry a ``T-`` prefix. The
+two-lane derivative's runs carry a ``D-`` prefix. The source
 column tells where the slack comes from: ``place`` is the flow's own timing
 after placement with an ideal clock, ``tree`` the flow's own after the clock
 tree, ``route`` the flow's own on its extraction of the routed layout,
@@ -652,6 +654,54 @@ views, so its figures are estimates too.
      - 0
      - 57.8%
      - 19,190 placed
+   * - D-I01
+     - iter x2
+     - derivative at ``LANES`` = 2, aspect ratio 1.68 (failed)
+     - finish
+     - route
+     - +75.5
+     - 0
+     - +10.2 FF
+     - \-
+     - 10
+     - die 98.820 x 168.750 um
+     - 26,560 synth
+   * - D-I02
+     - iter x2
+     - aspect ratio 1.69
+     - GDS
+     - sign-off
+     - +100.5
+     - 0
+     - +9.4
+     - \-
+     - 0
+     - 56.4% placed, die 99.090 x 167.130 um
+     - 29,277 placed
+   * - D-T01
+     - top x2
+     - derivative top, array phased on the output strip
+     - GDS
+     - flat
+     - +73.9
+     - 0
+     - +10.0 FF
+     - \-
+     - 0
+     - S = 352.08 um
+     - 11,512 placed
+   * - D-T02
+     - top x2
+     - three-rail drop estimate at placement, same layout as D-T01
+     - GDS
+     - sign-off
+     - +83.5
+     - 0
+     - +14.8 FF
+     - \-
+     - 0
+     - 58.7%
+     - 19,728 placed
 
 Notes on the columns:
 
@@ -694,6 +744,7 @@ Records
 - `Boundary budgets and partition views <boundary.rst>`_ (I18, T-H12)
 - `Sign-off from a clean checkout and release 1.0 <release.rst>`_ (I19,
   T-H13)
+- `Two-lane derivative <derivative.rst>`_ (D-I01, D-I02, D-T01, D-T02)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)

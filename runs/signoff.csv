@@ -16,6 +16,23 @@ srad_iter,setup_slack_ns,0.093153
 srad_iter,synth_cells,18241
 srad_iter,timed_endpoints,24454
 srad_iter,wire_length_um,121699
+srad_iter_x2,bench_lanes,2
+srad_iter_x2,bench_plane_stall_cycles,22
+srad_iter_x2,bench_voxels_per_cycle,1.96
+srad_iter_x2,bench_window_end_ns,24310
+srad_iter_x2,bench_window_start_ns,11773
+srad_iter_x2,cell_area_um2,5413.19
+srad_iter_x2,core_area_um2,16417.4
+srad_iter_x2,die_area_um2,16560.9
+srad_iter_x2,excepted_endpoints,0
+srad_iter_x2,exceptions,2
+srad_iter_x2,hold_slack_ns,0.009415
+srad_iter_x2,period_ns,1
+srad_iter_x2,power_mw,36.5642
+srad_iter_x2,setup_slack_ns,0.100489
+srad_iter_x2,synth_cells,26553
+srad_iter_x2,timed_endpoints,30092
+srad_iter_x2,wire_length_um,175059
 srad_top,bench_lanes,1
 srad_top,bench_plane_stall_cycles,38
 srad_top,bench_voxels_per_cycle,0.996
@@ -35,3 +52,22 @@ srad_top,sustained_rate_ratio,1.05825
 srad_top,synth_cells,9878
 srad_top,timed_endpoints,13647
 srad_top,wire_length_um,125523
+srad_top_x2,bench_lanes,2
+srad_top_x2,bench_plane_stall_cycles,22
+srad_top_x2,bench_voxels_per_cycle,1.96
+srad_top_x2,bench_window_end_ns,24310
+srad_top_x2,bench_window_start_ns,11773
+srad_top_x2,cell_area_um2,2573.47
+srad_top_x2,core_area_um2,122444
+srad_top_x2,die_area_um2,123960
+srad_top_x2,excepted_endpoints,582
+srad_top_x2,exceptions,18
+srad_top_x2,hold_slack_ns,0.014843
+srad_top_x2,max_delays_ns,1
+srad_top_x2,period_ns,1
+srad_top_x2,power_mw,157.692
+srad_top_x2,setup_slack_ns,0.08352
+srad_top_x2,sustained_rate_ratio,1.1025
+srad_top_x2,synth_cells,10345
+srad_top_x2,timed_endpoints,13935
+srad_top_x2,wire_length_um,136874

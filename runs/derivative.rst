@@ -1,0 +1,183 @@
+Two-lane derivative (D-I01, D-I02, D-T01, D-T02)
+================================================
+
+The derivative was built from the release 1.0 flow with ``PRODUCT=x2``,
+which defines ``SRAD_LANES=2`` and adds ``flow/*/settings_x2.tcl``. Every
+stage ran on eight threads. The specification's section "Two-lane
+derivative" gives the outline and the bump plan that these runs decided.
+
+Package change and release 1.0
+------------------------------
+
+``srad_pkg`` now takes ``LANES`` from ``SRAD_LANES`` (default 1). Release
+1.0 was rebuilt in the working checkout from the changed package and the
+changed flow scripts, all 47 stages from synthesis on, and its final files
+were compared with those of the clean-checkout run I19 and T-H13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256 (first 16 digits), I19 and T-H13
+     - after the rebuild
+   * - ``build/srad_iter/final.def``
+     - 2a7cc2181b2fac8b
+     - 2a7cc2181b2fac8b
+   * - ``build/srad_top/final.def``
+     - 44674da77ce706a6
+     - 44674da77ce706a6
+   * - ``build/srad_iter/final.v``
+     - e21bafea063cd503
+     - e21bafea063cd503
+   * - ``build/srad_top/final.v``
+     - 5b4536fde57d4794
+     - 5b4536fde57d4794
+   * - ``build/srad_iter/final.gds``, ``build/srad_top/final.gds``
+     - 6c8c8c5812248587, 7419fc1ddbe2f22f
+     - the same
+
+The equivalence stage of the rebuild proved the partition's final netlist
+equal to the changed RTL (``EQUIVALENT``), and the committed bump list and
+power sources of release 1.0 equal the rebuilt ones. The top's netlist is
+compared with the changed RTL by sign-off's ``rtl`` and ``equiv`` checks in
+the release run of the changed checkout.
+
+Partition: M5 straps over the east macros (D-I01, D-I02)
+--------------------------------------------------------
+
+Synthesis gave 26,560 cells (7,095 flip-flops, 293 clock gates, 9.5% SLVT),
+as the first synthesis at ``LANES`` = 2 had. The floorplan sized the core at
+54% of 4,647.5 um\ :sup:`2` of cells and 4,213.4 um\ :sup:`2` of macros. The
+aspect ratio of 1.68 came from the L (the south leg and the gap over it bind
+together at a partition about 99 um wide). Placement met timing with room:
+setup +109.4 ps and hold +19.1 ps at SS with scan flip-flops, clock gates,
+5% OCV and the 30 ps uncertainty.
+
+D-I01 routed with setup +75.5 ps, but the final stage stopped on ten router
+violations, all of one kind::
+
+    violation type: Metal Spacing
+        srcs: net:VDD_SRAD net:VSS
+        bbox = (93.3360, 0.5170) - (93.3600, 166.3040) on Layer M5
+
+The core was 98.82 um wide, exactly 91.5 pitches of the M5 straps. The grid
+generator laid the regular straps up to x = 93.28 um and a second set,
+0.432 um to the west of the regular one, from x = 93.42 um to the core's
+east edge, so each pair stood 24 nm apart over the east macros. Aspect
+ratios of 1.66, 1.67, 1.69 and 1.70 gave no such pair. D-I02 takes 1.69,
+whose core (98.550 x 166.590 um) gives the same side of the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D-I01 (1.68)
+     - D-I02 (1.69)
+   * - die
+     - 98.820 x 168.750 um
+     - 99.090 x 167.130 um
+   * - setup WNS, place / route (SS)
+     - +109.4 / +75.5 ps
+     - +112.1 / +94.1 ps
+   * - hold WNS after the ECO stage (FF)
+     - +10.2 ps
+     - +10.0 ps
+   * - router violations
+     - 10
+     - 0
+   * - plane-ring read slack
+     - +480.7 ps
+     - +474.3 ps
+
+Top: bumps and supply (D-T01, D-T02)
+------------------------------------
+
+With the new partition the floorplan gave ``S`` = 352.08 um. The bump script
+first ran with release 1.0's rule (a column over the output strip and over
+as many channels of the south leg as possible). A partition and a channel
+now span 111.0 um, more than two pitches, and a model of the script over
+partition widths of 85 to 106 um showed the trade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - core width
+     - side ``S``
+     - columns over strip, channel 2-3, channel 1-2
+     - ``VDD_SRAD`` bumps over ``u_iter0`` to ``u_iter3``
+   * - 88.0 um
+     - 390.96 um
+     - yes, yes, yes
+     - 2, 2, 2, 2
+   * - 94.0 um
+     - 367.20 um
+     - yes, yes, yes
+     - 3, 3, 2, 3
+   * - 98.5 um
+     - 352.08 um
+     - yes, yes, no
+     - 3, 3, 3, 2
+   * - 98.5 um, phased on the strip alone
+     - 352.08 um
+     - yes, no, no
+     - 3, 3, 3, 3
+
+No phase at any width up to 94 um gave every partition three supply bumps,
+and keeping all three columns costs 15 um or more of the side. The
+derivative therefore phases the array on the output strip alone and lets the
+channels take ``VDD_AO`` from the mesh. The bump script now reports the
+column over each band and refuses fewer than three ``VDD_SRAD`` bumps over a
+partition.
+
+The placement stage was given a drop estimate of all three rails, with the
+partitions at their workload power (36.6 mW, from the partition's sign-off
+in D-I02). On release 1.0 the same estimate read ``VDD_SRAD`` at 1.73%,
+against 1.676% at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate at placement
+     - ``VDD_SRAD``
+     - ``VDD_AO``
+     - ``VSS``
+   * - release 1.0 (27.7 mW a partition)
+     - 1.73%
+     - 1.66%
+     - 1.42%
+   * - derivative, 35.1 mW a partition (expected)
+     - 2.02%
+     - 2.28%
+     - 1.04%
+   * - derivative, mesh of 2.0 um straps at a 12 um period (dropped)
+     - 1.97%
+     - 2.42%
+     - 1.23%
+   * - derivative, 36.6 mW a partition (D-T02)
+     - 2.11%
+     - 2.28%
+     - 1.04%
+
+Straps of 2.0 um at the 10 um period read lower (1.54% ``VDD_SRAD``), but
+the deck wants 1.0 um between straps of 1 um and more, which leaves 1.5 um
+as the widest strap there. The ``VDD_AO`` estimate reads high because the
+top's cells are taken at the slow corner's default activity. At the clamp
+banks it stays low: 0.20% at ``u_clamp1`` by the elbow, 0.80% at
+``u_clamp3`` by the output strip. The worst ``VDD_AO`` point lies at the
+north end of the inner strip.
+
+The top then placed with setup +72.3 ps, routed without violations, and
+flat timing across both levels gave +73.9 ps of setup at SS and +10.0 ps of
+hold at FF, with the links between partitions at +238.0 ps of setup and
++29.9 ps of hold.
+
+Sign-off
+--------
+
+The first whole runs of both derivative levels passed every check but two.
+The partition's planted faults failed on the clean copy: under ``make
+signoff-x2`` the outer make had exported release 1.0's netlist paths, which
+the check's own make took from the environment. ``tests/tests.mk`` no longer
+takes them from there. The record check has no figures before a run with
+``--record``, and the top's level check failed only on the partition's
+verdict.
