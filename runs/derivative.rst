@@ -181,3 +181,93 @@ the check's own make took from the environment. ``tests/tests.mk`` no longer
 takes them from there. The record check has no figures before a run with
 ``--record``, and the top's level check failed only on the partition's
 verdict.
+
+After ``make signoff-x2 SIGNOFF_ARGS=--record`` at commit 269612c, both
+levels gave ``SIGNOFF PASS`` in 42 minutes, with every own check, the level
+check and the hand-off read-back passing::
+
+    SIGNOFF PASS srad_iter_x2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS srad_top_x2: 31 passed; not applicable: frozen, antenna, record
+    power_cycle netlist: PASS (235 s): 36422 cycles, two power cycles, 4096 beats matched after each
+    scan_shift top: PASS (3 s): 37 chains of srad_top, 1782 cycles, pm_rail_en held at 1
+    reset_x netlist: PASS (3 s): 4 runs
+    levels ir_sum/VDD_SRAD: PASS 0.090 % in the partition + 1.919 % in the top = 2.009 % at workload power (at most 2.4), 2.511 % at 1.25 times (at most 3.0)
+    levels flat/func_FF: PASS setup +295.1 ps, hold +10.0 ps, across partition edges setup +462.0 ps and hold +29.9 ps
+    levels slvt: PASS 14601 of 157552 cells in the block (9.3 %, at most 35 %), 10.3 % in a partition, 1.8 % in the top
+    PASS readback of build/handoff_x2/srad_top: all 17 checks passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition (D-I02)
+     - top (D-T02)
+   * - setup slack, SS
+     - +100.5 ps
+     - +83.5 ps (flat +73.9 ps)
+   * - hold slack
+     - +16.3 ps (SS), +14.6 ps (TT), +9.4 ps (FF)
+     - +14.8 ps (FF) (flat +10.0 ps)
+   * - power at TT, measuring window
+     - 36.56 mW (11.53 mW of SRAM)
+     - 157.7 mW in all
+   * - static drop at workload power
+     - ``VDD_SRAD`` 0.090%, ``VSS`` 0.073% (at most 0.2%)
+     - ``VDD_SRAD`` 1.919%, ``VSS`` 1.040%, ``VDD_AO`` 1.436% (at most 2.2%)
+   * - cells placed
+     - 34,456 (26,553 in sign-off's count of the synthesized netlist)
+     - 19,728, 157,552 in the block
+   * - utilisation
+     - 59.0% routed
+     - \-
+   * - coverage, lines / branches
+     - 98.9% / 97.7%
+     - 99.6% / 98.9%
+   * - mutants caught, all / control
+     - 28 of 30 / 18 of 20
+     - 27 of 30 / 20 of 20
+   * - faults (own checks on planted faults)
+     - 2 of 2
+     - 6 of 6
+
+The sign-off's worst ``VDD_SRAD`` point is ``u_iter1``, as in the placement
+estimate, which read 2.11% against sign-off's 1.919%.
+
+The mutant survivors are the same mutants as release 1.0's, under other draw
+numbers: 6, 13 and 26 at the top (the skid write pointer of ``u_iter2``'s
+receiver, bit 24 of ``u_clamp3`` held open, a scan-out gate's enable), and
+6, 13, 103 and 111 at the partition (``beat == 0`` in the beat plan, the
+write enable of conductance macro 1, the reset values of ``u_ctrl.row`` and
+``u_cond_ring.fc_pass2``). The tests and reasons of the release 1.0 record
+were not tried again at two lanes.
+
+DRC with further seeds
+----------------------
+
+The drc check ran with seeds 2 and 3 on the final layouts of both levels,
+each in its own folder, and ``flow/check/drc_windows.py`` counted the
+distinct windows of the three runs of each level. No run found a violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - windows of the die
+     - sign-off
+     - seed 2, new
+     - seed 3, new
+     - distinct in all
+   * - partition
+     - 170
+     - 36
+     - 24
+     - 13
+     - 73
+   * - top
+     - 1,296
+     - 229
+     - 117
+     - 110
+     - 456
+
+The other windows were not checked.
