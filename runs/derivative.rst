@@ -271,3 +271,53 @@ distinct windows of the three runs of each level. No run found a violation.
      - 456
 
 The other windows were not checked.
+
+Release runs of both products
+-----------------------------
+
+In a fresh clone of commit 1baa787, beside the locked limits and with an
+empty ``build/``, ``make signoff SIGNOFF_ARGS=--release`` and then ``make
+signoff-x2 SIGNOFF_ARGS=--release`` ran one after the other on eight
+threads. Each rebuilt its product from the committed files, applied the
+release bars (every recorded figure compared with ``runs/signoff.csv``, no
+open item allowed) and ran the own checks, the level check and the hand-off.
+Release 1.0 took 52 minutes and the derivative 49::
+
+    SIGNOFF PASS srad_iter: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS srad_top: 32 passed; not applicable: frozen, antenna
+    power_cycle netlist: PASS (167 s): 66024 cycles, two power cycles, 4096 beats matched after each
+    levels: PASS
+    PASS readback of build/handoff/srad_top: all 17 checks passed
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 5 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS srad_iter_x2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 375 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS srad_top_x2: 32 passed; not applicable: frozen, antenna
+    power_cycle netlist: PASS (253 s): 36422 cycles, two power cycles, 4096 beats matched after each
+    scan_shift top: PASS (3 s): 37 chains of srad_top, 1782 cycles, pm_rail_en held at 1
+    levels slvt: PASS 14601 of 157552 cells in the block (9.3 %, at most 35 %), 10.3 % in a partition, 1.8 % in the top
+    levels: PASS
+    PASS readback of build/handoff_x2/srad_top: all 17 checks passed
+
+The release bars found nothing to fix. Release 1.0's final files in the
+clone have the checksums of its signed-off runs (table above). The
+derivative's final files in the clone, the layouts of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256 (first 16 digits)
+   * - ``build/srad_iter_x2/final.def``, ``final.v``, ``final.gds``
+     - 03533326cc82eb13, 8928ccc421aef061, 9ce630edf2327631
+   * - ``build/srad_top_x2/final.def``, ``final.v``, ``final.gds``
+     - 004b386091eb7d76, a1f85eab61a67cdf, 9af2bf25f721d8a4
+
+Another fresh clone of the same commit ran ``.ci/run`` with an empty
+``HOME``, and it passed in 16 minutes.
