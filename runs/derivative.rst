@@ -238,8 +238,66 @@ numbers: 6, 13 and 26 at the top (the skid write pointer of ``u_iter2``'s
 receiver, bit 24 of ``u_clamp3`` held open, a scan-out gate's enable), and
 6, 13, 103 and 111 at the partition (``beat == 0`` in the beat plan, the
 write enable of conductance macro 1, the reset values of ``u_ctrl.row`` and
-``u_cond_ring.fc_pass2``). The tests and reasons of the release 1.0 record
-were not tried again at two lanes.
+``u_cond_ring.fc_pass2``). The next section reviews them at two lanes.
+
+Mutant survivors at two lanes
+-----------------------------
+
+``tests/probes/run.sh LANES FOLDER`` builds the locked bench on the RTL at
+the given lane count with ``tests/probes/survivors_probe.sv`` bound into it,
+runs the twelve bench runs and prints, for each link receiver, the beats
+pushed into its skid buffer (runs, odd runs, most between two resets) and,
+for each conductance ring, the reads of macro 1 and the reads of an address
+already read since its last write. The probe asserts nothing about the
+design. It was seen to fail when the cell models were left out of its build
+and when a run failed, and to count 2,485 such repeated reads a partition
+on the ``single`` run when the beat plan's ``read`` was made true at every
+beat but the first (a scratch copy of the RTL; the bench still passed that
+run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - finding at two lanes
+   * - 13 (partition), write enable of conductance macro 1 stuck at 1
+     - The macro's model returns the old word on a write, so the mutant
+       changes data only where an address is read again before its next
+       write. The probe counted 1,608 to 10,912 reads of macro 1 a
+       partition a run and no such repeated read in any partition or run,
+       none while the pipeline stood. The reason of release 1.0 holds.
+   * - 6 (partition), ``beat == 0`` inverted in the beat plan
+     - At beat 0 the term is redundant at two lanes too: the beat's last
+       voxel is x = 1 in word 0, and the word before x = 0 wraps to 7, so
+       ``word != before_word`` already asks for the read. The inversion
+       adds reads at the other beats, of the word that the register already
+       holds (the scratch run above, where the same change in both beat
+       plans passed the ``single`` run).
+   * - 103 and 111 (partition), reset values of ``u_ctrl.row`` and
+       ``u_cond_ring.fc_pass2``
+     - The logic does not depend on ``LANES``: each step start sets the row
+       to 0 before it is read, and ``fc_pass2`` is read only with
+       ``fc_valid``, which resets to 0. The reasons of release 1.0 hold.
+   * - 13 (top), bit 24 of ``u_clamp3`` held open
+     - Bit 24 is bit 5 of the voxels at both lane counts (the scan outputs,
+       the ready, the plane count and the first flag take bits 0 to 18).
+       Output staging reads it only on a transfer whose valid passes the
+       same clamp. The reason of release 1.0 holds.
+   * - 26 (top), a scan-out gate's enable inverted
+     - Independent of ``LANES``: the gate's input is tied to 0 in the RTL
+       until the layout stitches the chain. The reason of release 1.0 holds.
+   * - 6 (top), ``u_iter2``'s skid write pointer
+     - Not explained. The probe found runs of exactly two pushes and no odd
+       run in any receiver at either lane count, as release 1.0's record
+       says, but ``u_iter2``'s receiver took 20 pushes between two resets on
+       the ``stall`` run at two lanes (16 at one lane), which is more than
+       "a refusal at a plane's first beat" covers. A hand-made fault of that
+       register in ``u_iter2`` alone (the pointer held after its first push,
+       or held at 0) failed the ``stall`` run in a scratch copy of the RTL,
+       with 25 bench errors and an assertion in ``u_iter2.u_ctrl``, while
+       the drawn mutant, as sign-off applies it, passes the same run. The
+       drawn mutant is therefore a different change from the hand-made one,
+       and what it changes was not found. The survivor stays open.
 
 DRC with further seeds
 ----------------------
