@@ -138,6 +138,13 @@ testbench, and the others stay listed with the test that was tried.
 The reasons are from analysis and probes, not proofs. The ``handover`` run
 added 0.5 s to the bench, whose twelve runs take 7.8 s of simulation.
 
+A later probe of the bench at both lane counts (run record "Two-lane
+derivative", section "Mutant survivors at two lanes") found that the reason
+given for survivor 6 at the top does not explain it: ``u_iter2``'s receiver
+took 16 pushes between two resets on the ``stall`` run at one lane, all in
+runs of two, and a hand-made fault of its write pointer failed that run. That
+survivor stays open without a reason.
+
 DRC beyond the sampled windows
 ------------------------------
 
