@@ -189,9 +189,13 @@ clean-srad_iter:
 	  $(ITER)/*.odb $(ITER)/*.def $(ITER)/*.v $(ITER)/*.png $(ITER)/*.txt $(ITER)/*.spef $(ITER)/*.sdc \
 	  $(ITER)/*.gds
 
-# The top level's flow, and the hand-off of both levels
+# The top level's flow, the hand-off of both levels and ECO 1 on the top.
+# ECO names the ECO that make signoff and make handoff take; ECO= leaves it
+# out, which builds and signs off releases 1.0 and 1.1 as they were released.
+ECO ?= eco1
 -include flow/srad_top.mk
 -include flow/handoff.mk
+-include flow/eco1.mk
 
 # Function checks of the sign-off on both levels. Each run gets its own
 # folder, since a run empties the one it writes.
@@ -205,11 +209,17 @@ ci-function:
 	signoff run signoff/srad_iter$(PRODUCT_SUFFIX).toml --only $(CI_ITER_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci_srad_iter$(PRODUCT_SUFFIX)
 
+# CI: the lock, design and bench checks of the ECO'd derivative's
+# configuration, on the patched RTL and bench
+ci-eco1: eco1-sources
+	signoff run signoff/srad_top_x2_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_srad_top_x2_eco1
+
 # CI: function checks, the partition through placement with its own checks
 # and equivalence, early sign-off of both levels, and the top's floorplan check
 CI_TARGETS += srad_top-early srad_top-check
 
-.PHONY: ci ci-function signoff
+.PHONY: ci ci-function ci-eco1 signoff
 ci: ci-function $(CI_TARGETS)
 
 # The two-lane derivative: any target with -x2 appended, such as
@@ -218,9 +228,10 @@ ci: ci-function $(CI_TARGETS)
 # placement after release 1.0's.
 ifeq ($(PRODUCT),)
 .PHONY: ci-x2
-ci: ci-x2
+ci: ci-x2 ci-eco1
 ci-x2: ci-function $(CI_TARGETS)
 	$(MAKE) PRODUCT=x2 ci
+ci-eco1: ci-x2
 
 %-x2:
 	$(MAKE) PRODUCT=x2 $*
@@ -237,14 +248,15 @@ kit-views:
 	  python3 flow/common/macro_lib.py $(KIT_LIB_DIR)/$$macro.lib build/kit/$$macro.lib || exit 1; \
 	done
 
-ci-function srad_iter-early srad_top-early: kit-views
+ci-function ci-eco1 srad_iter-early srad_top-early: kit-views
 
 # Whole sign-off: every level rebuilt to GDS, the command run on the
-# partition and then the top, the project's own checks, the level check and
-# the hand-off views. Every step runs even after a failure, and the target
-# fails if any of them did. SIGNOFF_ARGS=--record renews runs/signoff.csv,
-# and SIGNOFF_ARGS=--release applies the release bars, which compare the
-# figures with that record.
+# partition and then the top, the project's own checks and the level check;
+# then the ECO on the top, its sign-off, its own checks and level check; and
+# the hand-off views of the ECO'd top (of the base top with ECO=). Every step
+# runs even after a failure, and the target fails if any of them did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, and SIGNOFF_ARGS=--release
+# applies the release bars, which compare the figures with that record.
 SIGNOFF_ARGS ?=
 
 signoff: kit-views srad_iter srad_top
@@ -255,6 +267,9 @@ signoff: kit-views srad_iter srad_top
 	  --out build/signoff/srad_top$(PRODUCT_SUFFIX) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) levels || status=1; \
+	if [ -n "$(ECO)" ]; then \
+	  $(MAKE) signoff-$(ECO) || status=1; \
+	fi; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

@@ -239,6 +239,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--product", default=os.environ.get("FLOW_PRODUCT", ""),
                         help="x2 for the two-lane derivative, empty for release 1.0; sets every default below")
+    parser.add_argument("--top-level",
+                        help="the top's level, srad_top of the product by default, or an ECO'd top such as "
+                             "srad_top_eco1, which keeps its product's partition and limits")
     parser.add_argument("--iter-report")
     parser.add_argument("--top-report")
     parser.add_argument("--flat")
@@ -254,7 +257,9 @@ def main():
     # Take the product's own build, reports and limits
     suffix = f"_{options.product}" if options.product else ""
     iter_name = f"srad_iter{suffix}"
-    top_name = f"srad_top{suffix}"
+    top_name = options.top_level or f"srad_top{suffix}"
+    if not re.fullmatch(rf"srad_top{suffix}(_eco\d+)?", top_name):
+        parser.error(f"{top_name} is no top level of product {options.product!r}")
     defaults = {
         "iter_report": f"build/signoff/{iter_name}/report.json",
         "top_report": f"build/signoff/{top_name}/report.json",
@@ -272,7 +277,7 @@ def main():
         top_report = load_report(options.top_report, top_name)
         if iter_report is not None and top_report is not None:
             check_ir(iter_report, top_report, options.iter_report, options.top_report,
-                     f"signoff/{iter_name}.limits.toml", f"signoff/{top_name}.limits.toml")
+                     f"signoff/{iter_name}.limits.toml", f"signoff/srad_top{suffix}.limits.toml")
         if iter_report is not None:
             check_utilization(iter_report, options.iter_report)
     check_flat(options.flat)

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Faults planted in a copy of the build"""
 
-# Usage: plant.py [--product NAME] scan-swap-iter | scan-cut-iter | scan-swap-top | clamp | reset |
-#   flat-hold | boundary-hold
+# Usage: plant.py [--product NAME] [--top-level NAME] scan-swap-iter | scan-cut-iter | scan-swap-top |
+#   clamp | reset | flat-hold | boundary-hold | caps-swap | caps-lanes
 # Every path is relative, so that the fault lands in the copy that the
 # sign-off made and never in the real build behind the checkout's link.
 # The product (x2 for the two-lane derivative) comes from --product or from
-# FLOW_PRODUCT, and release 1.0's build is taken without either.
+# FLOW_PRODUCT, and release 1.0's build is taken without either. An ECO'd
+# top (--top-level srad_top_eco1) keeps its product's partition.
 
 import argparse
 import os
@@ -18,16 +19,18 @@ sys.path.insert(0, "tests/scan_shift")
 import chains  # noqa: E402
 
 ITER_NETLIST = ITER_CHAINS = TOP_NETLIST = FLAT_SUMMARY = BOUNDARY_VIEWS = None
+ECO1_RING_NODE = "build/eco1/rtl/srad_ring_node.sv"
 
 
-def select_product(product):
+def select_product(product, top_level=None):
     global ITER_NETLIST, ITER_CHAINS, TOP_NETLIST, FLAT_SUMMARY, BOUNDARY_VIEWS
     suffix = f"_{product}" if product else ""
+    top = top_level or f"srad_top{suffix}"
     ITER_NETLIST = f"build/srad_iter{suffix}/final.v"
     ITER_CHAINS = f"build/srad_iter{suffix}/scan_chains.txt"
-    TOP_NETLIST = f"build/srad_top{suffix}/final.v"
-    FLAT_SUMMARY = f"build/srad_top{suffix}/flat/func_FF.summary.txt"
-    BOUNDARY_VIEWS = f"build/srad_top{suffix}/boundary/views_func_FF.txt"
+    TOP_NETLIST = f"build/{top}/final.v"
+    FLAT_SUMMARY = f"build/{top}/flat/func_FF.summary.txt"
+    BOUNDARY_VIEWS = f"build/{top}/boundary/views_func_FF.txt"
 
 
 def read(path):
@@ -105,6 +108,17 @@ def boundary_hold(port="rst_n", better_ps=5.0):
     return f"no pin row for {port} in {BOUNDARY_VIEWS}"
 
 
+def caps_arm(wrong, what):
+    # Give ECO 1's CAPS arm a wrong value in the patched RTL
+    right = "{8'd0, 4'd1, 4'(srad_pkg::LANES)}"
+    text = read(ECO1_RING_NODE)
+    if text.count(right) != 1:
+        return f"no CAPS value {right} in {ECO1_RING_NODE}"
+    write(ECO1_RING_NODE, text.replace(right, wrong))
+    print(f"plant: {ECO1_RING_NODE}, CAPS {what}")
+    return None
+
+
 FAULTS = {
     "scan-swap-iter": lambda: scan_iter("swap"),
     "scan-cut-iter": lambda: scan_iter("cut"),
@@ -113,6 +127,8 @@ FAULTS = {
     "reset": lambda: own_fault("tests/reset_x/reset_fault.py"),
     "flat-hold": flat_hold,
     "boundary-hold": boundary_hold,
+    "caps-swap": lambda: caps_arm("{8'd0, 4'(srad_pkg::LANES), 4'd1}", "fields swapped, 0x0021 at two lanes"),
+    "caps-lanes": lambda: caps_arm("{8'd0, 4'd1, 4'(srad_pkg::LANES + 1)}", "lane field one too high, 0x0012 at one lane"),
 }
 
 
@@ -120,11 +136,12 @@ def main():
     parser = argparse.ArgumentParser(description="Plant a fault in a sign-off copy of the build")
     parser.add_argument("--product", default=os.environ.get("FLOW_PRODUCT", ""),
                         help="x2 for the two-lane derivative, empty for release 1.0")
+    parser.add_argument("--top-level", help="an ECO'd top such as srad_top_eco1 in place of the product's top")
     parser.add_argument("fault", choices=list(FAULTS))
     options = parser.parse_args()
     if not re.fullmatch(r"\w*", options.product):
         parser.error(f"unknown product {options.product!r}")
-    select_product(options.product)
+    select_product(options.product, options.top_level)
 
     # Refuse the checkout itself, whose build is a link to the real one
     if os.path.islink("build"):

@@ -13,6 +13,7 @@ out=$checks/reset_x/$variant
 top_netlist=${CHECK_TOP_NETLIST:-build/srad_top$suffix/final.v}
 iter_netlist=${CHECK_ITER_NETLIST:-build/srad_iter$suffix/final.v}
 cells=${CHECK_CELLS:-$checks/cells/asap7_cells.v}
+rtl=${CHECK_RTL_DIR:-rtl}
 start=$SECONDS
 
 verdict() {
@@ -30,12 +31,12 @@ mkdir -p "$out"
 # Source lists of the partition alone and of the top with its partitions
 case $variant in
   rtl)
-    [ -n "${SRAD_DEFINES:-}" ] && echo "reset_x: RTL with $SRAD_DEFINES"
+    echo "reset_x: RTL of $rtl${SRAD_DEFINES:+ with $SRAD_DEFINES}"
     for define in ${SRAD_DEFINES:-}; do
       echo "+define+$define"
     done | tee "$out/iter.f" > "$out/top.f"
-    python3 flow/common/rtl_files.py srad_iter | tr ' ' '\n' >> "$out/iter.f"
-    python3 flow/common/rtl_files.py srad_top | tr ' ' '\n' >> "$out/top.f"
+    python3 flow/common/rtl_files.py srad_iter "$rtl" | tr ' ' '\n' >> "$out/iter.f"
+    python3 flow/common/rtl_files.py srad_top "$rtl" | tr ' ' '\n' >> "$out/top.f"
     printf '%s\n' sim/asap7_cells.sv sim/fakeram_models.sv | tee -a "$out/iter.f" >> "$out/top.f"
     runs="top:both top:clk top:ring iter"
     ;;

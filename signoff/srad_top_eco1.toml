@@ -1,0 +1,226 @@
+include = ["signoff/srad_top.limits.toml", "signoff/srad_top.power.toml"]
+design = "designs/srad_top_eco1.json"
+patience = 3
+
+[files]
+synth = "build/srad_top_eco1/synth/srad_top.v"
+def = "build/srad_top_eco1/final.def"
+gds = "build/srad_top_eco1/final.gds"
+
+# Judge power over the workload's measuring window, where the engine runs at
+# its sustained rate, and not over the fill and drain around it
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srad_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srad_top.shift.sdc"]
+
+# The SRAMs' views carry no power tables, so that the specification's fixed
+# figure under [power] is their whole power. The kit gives a typical view only.
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/kit/fakeram_256x64.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+lib = { typical = "build/kit/fakeram7_256x32.lib" }
+
+[[macro]]
+name = "srad_iter"
+lef = "build/srad_iter/views/srad_iter.lef"
+gds = "build/srad_iter/final.gds"
+lib = { slow = "build/srad_iter/views/srad_iter_SS.lib", typical = "build/srad_iter/views/srad_iter_TT.lib", fast = "build/srad_iter/views/srad_iter_FF.lib" }
+
+# Shift mode holds the locked functional budgets on the stream and ring ports
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+
+# Scan ports are quiet in functional mode and shift at 100 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "pm_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "pm_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_pwr_req", "pm_rail_good"]
+reason = "the power controller's handshake is asynchronous and passes srad_sync in the sequencer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.commit_req", "u_cfg_sync.commit_ack", "u_cfg_sync.status_req", "u_cfg_sync.status_ack", "u_pwr_seq.pwr_ack_q"]
+reason = "the commit and status handshakes between ring_clk and clk are four-phase and pass srad_sync on each side; STATUS.POWERED is a level that passes srad_sync into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.hold_set", "u_cfg_sync.hold_scale_meas", "u_cfg_sync.hold_volumes", "u_cfg_sync.hold_frame_error", "u_cfg_sync.hold_abandoned"]
+reason = "held configuration and status words, stable from before their handshake's request until after its acknowledge, taken only under the synchronised request"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]", "s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]", "s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "the top four bits of each 16-bit voxel slot are ignored on input, as the specification's stream format says"
+
+# The bump assignment and the supply feed points, committed as the flow
+# wrote them
+[[rebuilt]]
+committed = "power/srad_top.bumps.csv"
+built = "build/srad_top/bumps.csv"
+
+[[rebuilt]]
+committed = "signoff/srad_top.power.toml"
+built = "build/srad_top/power_sources.toml"
+
+# ECO 1 starts from the product's signed-off final top. The fill that the
+# new cells displaced is no start cell of the check. The changed nets route
+# on M2 to M5, so M6 to M9 and their vias keep the base's wires.
+[frozen]
+start = "build/srad_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "ECO 1 adds the CAPS arm of the ring node's read select and changes nothing else"
+
+# The ECO's size, as its trial gave it: eight gates (the address and read
+# decode, one delay cell on the term, and an OR2 at the head of each of
+# the two data bits' delay chains), nothing removed or moved, and 23 nets
+# routed (eight new, two data nets ahead of their chains and 13 register
+# and input nets that gained a pin). The run record of ECO 1 lists them.
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 23
+
+# Own checks on planted faults
+[[fault]]
+name = "upf_short_row"
+patch = "tests/faults/upf_short_row.patch"
+command = "make check-upf-eco1 CHECK_THREADS=1"
+says = "upf: refused add_pst_state"
+needs = ["build/srad_top_eco1/final.odb"]
+
+[[fault]]
+name = "clamp_open"
+build = "python3 tests/faults/plant.py --top-level srad_top_eco1 clamp"
+command = "make check-power-cycle-eco1 CHECK_THREADS=1"
+says = "FAIL always-on state unknown"
+needs = ["build/srad_top_eco1/final.v", "build/srad_iter/final.v"]
+
+[[fault]]
+name = "scan_swap_top"
+build = "python3 tests/faults/plant.py --top-level srad_top_eco1 scan-swap-top"
+command = "make check-scan-shift-top-eco1 CHECK_THREADS=1"
+says = "scan_shift: FAIL chain 15:"
+needs = ["build/srad_top_eco1/final.v", "build/srad_iter/final.v"]
+
+[[fault]]
+name = "reset_lost"
+build = "python3 tests/faults/plant.py --top-level srad_top_eco1 reset"
+command = "make check-reset-x-netlist-eco1 CHECK_THREADS=1"
+says = "reset_x: FAIL 1 cycles after rst_n: in_ready 0 out_valid x"
+needs = ["build/srad_top_eco1/final.v", "build/srad_iter/final.v"]
+
+[[fault]]
+name = "flat_hold_miss"
+build = "python3 tests/faults/plant.py --top-level srad_top_eco1 flat-hold"
+command = "make levels-timing-eco1"
+says = "levels flat/func_FF: FAIL"
+
+[[fault]]
+name = "boundary_hold_better"
+build = "python3 tests/faults/plant.py --top-level srad_top_eco1 boundary-hold"
+command = "make levels-timing-eco1"
+says = "levels boundary/func_FF: FAIL"
+
+# CAPS with a wrong lane field reads 0x0012 at one lane. Its two fields
+# swapped read 0x0011 as well, so that fault is planted in the two-lane
+# derivative's ECO.
+[[fault]]
+name = "caps_lanes"
+build = "python3 tests/faults/plant.py caps-lanes"
+fails = "bench"
