@@ -1,36 +1,36 @@
 {
   "top": "srad_top",
   "files": [
-    "build/eco1/rtl/srad_pkg.sv",
-    "build/eco1/rtl/srad_axis_in.sv",
-    "build/eco1/rtl/srad_axis_out.sv",
-    "build/eco1/rtl/srad_beat_plan.sv",
-    "build/eco1/rtl/srad_cfg_sync.sv",
-    "build/eco1/rtl/srad_clamp.sv",
-    "build/eco1/rtl/srad_cond_ring.sv",
-    "build/eco1/rtl/srad_cv.sv",
-    "build/eco1/rtl/srad_div.sv",
-    "build/eco1/rtl/srad_gather.sv",
-    "build/eco1/rtl/srad_icg.sv",
-    "build/eco1/rtl/srad_iter.sv",
-    "build/eco1/rtl/srad_iter_ctrl.sv",
-    "build/eco1/rtl/srad_link_rx.sv",
-    "build/eco1/rtl/srad_link_tx.sv",
-    "build/eco1/rtl/srad_plane_ring.sv",
-    "build/eco1/rtl/srad_pwr_seq.sv",
+    "rtl/srad_pkg.sv",
+    "rtl/srad_axis_in.sv",
+    "rtl/srad_axis_out.sv",
+    "rtl/srad_beat_plan.sv",
+    "rtl/srad_cfg_sync.sv",
+    "rtl/srad_clamp.sv",
+    "rtl/srad_cond_ring.sv",
+    "rtl/srad_cv.sv",
+    "rtl/srad_div.sv",
+    "rtl/srad_gather.sv",
+    "rtl/srad_icg.sv",
+    "rtl/srad_iter.sv",
+    "rtl/srad_iter_ctrl.sv",
+    "rtl/srad_link_rx.sv",
+    "rtl/srad_link_tx.sv",
+    "rtl/srad_plane_ring.sv",
+    "rtl/srad_pwr_seq.sv",
     "build/eco1/rtl/srad_ring_node.sv",
-    "build/eco1/rtl/srad_scan_gate.sv",
-    "build/eco1/rtl/srad_sched.sv",
-    "build/eco1/rtl/srad_sram_256x32.sv",
-    "build/eco1/rtl/srad_sram_256x64.sv",
-    "build/eco1/rtl/srad_stage_in.sv",
-    "build/eco1/rtl/srad_stage_out.sv",
-    "build/eco1/rtl/srad_stats.sv",
-    "build/eco1/rtl/srad_sync.sv",
-    "build/eco1/rtl/srad_top.sv",
-    "build/eco1/rtl/srad_update.sv",
-    "build/eco1/rtl/srad_window.sv",
-    "build/eco1/rtl/srad_window_pass.sv"
+    "rtl/srad_scan_gate.sv",
+    "rtl/srad_sched.sv",
+    "rtl/srad_sram_256x32.sv",
+    "rtl/srad_sram_256x64.sv",
+    "rtl/srad_stage_in.sv",
+    "rtl/srad_stage_out.sv",
+    "rtl/srad_stats.sv",
+    "rtl/srad_sync.sv",
+    "rtl/srad_top.sv",
+    "rtl/srad_update.sv",
+    "rtl/srad_window.sv",
+    "rtl/srad_window_pass.sv"
   ],
   "inc": [],
   "clocks": [
