@@ -15,7 +15,7 @@ set partition_libs [dict create]
 foreach view {SS TT FF} {
   dict set partition_libs $view $partition_view_dir/srad_iter_$view.lib
 }
-set eco_bumps power/srad_top$eco_base_suffix.bumps.csv
+set bump_list power/srad_top$eco_base_suffix.bumps.csv
 
 # CAPS reads {8'd0, revision 1, LANES}
 if {![info exists eco_lanes]} {

@@ -53,7 +53,11 @@ if {$flow_corner eq "SS"} {
   }]
   puts $out "die [join $points { }]"
   set reach [expr {$bump_pad / 2}]
-  set csv [open power/srad_top$product_suffix.bumps.csv]
+  # An ECO'd top's settings name its base product's bump list
+  if {![info exists bump_list]} {
+    set bump_list power/srad_top$product_suffix.bumps.csv
+  }
+  set csv [open $bump_list]
   gets $csv
   set bumps 0
   while {[gets $csv line] >= 0} {
