@@ -230,3 +230,86 @@ the requirements and release 1.0.
      - The derivative has its own ``signoff/srad_top_x2.power.toml`` and
        ``power/srad_top_x2.bumps.csv``, each with its own rebuilt entry.
      - the rebuilt check of both products in their whole sign-off runs
+
+ECO 1
+-----
+
+This table holds the cases of a review of the ECO 1 plan, worked through the
+built design's RTL, constraints, run records and testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - EC-1
+     - high
+     - ``ring_clk`` carries 300 ps of hold uncertainty in both modes, and the
+       new decode of ``serve_addr`` into two bits of ``ring_out_data`` has
+       well under 100 ps of delay at FF, about -200 ps of hold slack. A
+       stage that adds no delay fails hold. A stage that replaces the read
+       cone with the resynthesised one removes start cells and their delay
+       chains, and fails the ``[frozen]`` placement and the removal goal.
+     - Hold at FF in both modes is the ECO's first timing check. The new
+       term joins each changed data bit ahead of its existing delay chain
+       and has a delay cell of its own. No cone is replaced, and the goals
+       are set from a trial of the stage.
+     - sign-off slack check of ``srad_top_eco1`` and ``srad_top_x2_eco1``,
+       hold at FF in both modes; the ECO's own report of the new arm's
+       paths (``make srad_top-eco1-timing``); ``[frozen]`` placement; the
+       goals ``cells_added``, ``cells_removed`` and ``cells_moved``
+   * - EC-2
+     - medium
+     - The router moves neighbouring wires and clock trunks to make way, so
+       an incremental route of the changed nets reroutes many more nets and
+       fails the ``nets_rerouted`` goal. The rerouted nets can also run
+       through sparse windows that the wire-weighted DRC sample seldom
+       draws.
+     - Only the changed nets are routed, in a session from the DEF in which
+       every other net is held as special wiring, and the result is spliced
+       into the edit's DEF and database. The goal is set from that trial,
+       and the run record lists the nets.
+     - ``[frozen]`` layers M6 to M9 and V5 to V8; the goal
+       ``nets_rerouted``; DRC windows of every ECO cell and changed net,
+       listed in the run record of ECO 1
+   * - EC-3
+     - medium
+     - Checked by an extra bench, ``CAPS`` is never simulated at sign-off,
+       because the bench and gate-level checks run only the design's own
+       bench. A patch with the two fields swapped (0x0021 at two lanes)
+       then passes, and equivalence only proves the netlist equal to that
+       wrong RTL.
+     - The ECO's design descriptions name the patched copy of the bench,
+       and the existing runs check ``CAPS`` against its exact value after
+       each reset, in mid-traffic and after a write.
+     - bench runs ``reset_clk``, ``reset_ring``, ``reset_both``,
+       ``workload`` and ``limits`` of both ECO configurations on the RTL and
+       the ECO'd netlists (sign-off's bench and gate-level checks); the
+       planted faults ``caps_lanes`` (one lane) and ``caps_swapped`` (two
+       lanes)
+   * - EC-4
+     - low
+     - The plan took a ``CAPS`` of 0 to mean one lane, but release 1.1's
+       two-lane top also reads 0 at 0x13, so software would run it at the
+       one-lane rate.
+     - Revision 0 means that the part has no capability register and that
+       its lane count is unknown. Parts of releases 1.0 and 1.1 cannot be
+       told apart by their registers.
+     - interface description, section "Registers", register ``CAPS``
+   * - EC-5
+     - low
+     - The level check and the top's settings derive the partition's folder
+       and run and the bump list from the level's name. A level named
+       ``srad_top_eco1`` looks for ``build/srad_iter_eco1``, a run of
+       ``srad_iter_eco1`` and ``power/srad_top_eco1.bumps.csv``, none of
+       which exist, and its report is rejected as not ``srad_top``'s.
+     - The ECO's settings point the partition's folder and run and the bump
+       list at the base product's, and the level check and hand-off take
+       the level's name. What the base products build is unchanged.
+     - the level check (``make levels-eco1``) and the hand-off read-back
+       (``make handoff-eco1``) of both ECO'd tops; the base products' final
+       DEF, netlist and GDS checksums in the run record of ECO 1

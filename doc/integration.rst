@@ -761,10 +761,16 @@ Hand-off views
 --------------
 
 First build both levels with ``make srad_iter srad_top``, then run ``make
-handoff``. It copies the final databases, netlists and parasitics of both
-levels, writes the top's abstract, timing views and constraints from the
+handoff ECO=``. It copies the final databases, netlists and parasitics of
+both levels, writes the top's abstract, timing views and constraints from the
 routed top, reads the views back against the final netlist and DEF, and
 lists each file with its size and checksum.
+
+The files below are those of release 1.0 in ``build/handoff``. Release 1.2
+hands off the top with ECO 1. Build it with ``make srad_top-eco1`` (``make
+srad_top-eco1-x2`` for the derivative), and ``make handoff`` then writes the
+same files into ``build/handoff_eco1``, or ``make handoff-x2`` into
+``build/handoff_x2_eco1`` (section "ECO 1 and the capability register").
 
 .. list-table::
    :header-rows: 1
@@ -875,10 +881,10 @@ Two-lane derivative
 -------------------
 
 The derivative is the same block at ``LANES`` = 2, built with ``make
-srad_iter-x2 srad_top-x2`` and handed off with ``make handoff-x2`` into
-``build/handoff_x2/``, with the files named as above. Its ports, pin rules,
-clocks, modes, supplies, power intent, budgets and register map are those of
-release 1.0. What differs is the size, the bumps and the rate:
+srad_iter-x2 srad_top-x2`` and handed off with ``make handoff-x2 ECO=``
+into ``build/handoff_x2/``, with the files named as above. Its ports, pin
+rules, clocks, modes, supplies, power intent, budgets and register map are
+those of release 1.0. What differs is the size, the bumps and the rate:
 
 .. list-table::
    :header-rows: 1
@@ -933,6 +939,42 @@ south leg. Their clamps and link buffers take ``VDD_AO`` from the M8 and M9
 mesh, which your package must feed at all four ``VDD_AO`` bumps. The
 derivative's static-drop budget is 0.2% in the partition and 2.2% in the
 top, 2.4% in all at the workload power as for release 1.0.
+
+ECO 1 and the capability register
+---------------------------------
+
+Release 1.2 is both products with ECO 1, which adds the read-only register
+``CAPS`` at ring address 0x13. It holds the lane count in bits ``[3:0]`` and
+the register-map revision in bits ``[7:4]``, and no reset, power-down or mode
+changes it. The parts read as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ``CAPS`` (0x13)
+   * - release 1.2, one lane
+     - 0x0011
+   * - release 1.2, two lanes
+     - 0x0012
+   * - release 1.0 (one lane) and release 1.1 (two lanes)
+     - 0, an unused address
+
+Read ``CAPS`` once the ring is out of reset, before you choose the volume
+rate. A revision of 1 means that bits ``[3:0]`` give the lanes, and the
+engine sustains about one voxel per cycle at one lane and about two at two
+lanes. A revision of 0 means that the part has no capability register and
+that its lane count is unknown. Parts of releases 1.0 and 1.1 cannot be told
+apart by their registers, so your software must then know the part by other
+means. The register is given in full in the interface description (section
+"Registers").
+
+ECO 1 is made on each product's signed-off routed top and keeps its ports,
+pins, outline, placement and clock tree, so your floorplan, pin and bump
+plans for the product stay as they are. In ``build/handoff_eco1`` and
+``build/handoff_x2_eco1`` the top's netlist, DEF and database, GDS, SPEF,
+LEF, Liberty views and hand-off SDC are those of the ECO'd top. The partition's
+files, the UPF and the bump list are the base product's, unchanged.
 
 Known limits
 ------------

@@ -9,7 +9,8 @@ Top ports
 ---------
 
 All ``clk`` ports are sampled on the rising edge. The sizing parameter
-``LANES`` is 1 (see the specification, "Sizing").
+``LANES`` is 1 in the one-lane product and 2 in the two-lane derivative (see
+the specification, "Sizing" and "Two-lane derivative").
 
 .. list-table::
    :header-rows: 1
@@ -487,12 +488,29 @@ values on ``rst_n``.
      - 0
      - r
      - volumes fully output since ``rst_n``, modulo 65536
+   * - 0x13
+     - ``CAPS``
+     - ``[3:0]`` ``LANES``, ``[7:4]`` register-map revision, ``[15:8]`` 0
+     - constant
+     - r
+     - lane count and register-map revision, exactly 0x0011 on the
+       one-lane product and 0x0012 on the two-lane derivative
 
 An event that arrives in the same ``ring_clk`` cycle as the write of 1 that
 clears its ``STATUS`` bit leaves the bit set. ``SCALE_MEAS``, ``VOLUMES``,
 ``FRAME_ERR`` and ``ABANDONED`` are refreshed from the ``clk`` domain every six
 ``ring_clk`` cycles, so they show an event one or two refreshes after it
 happens.
+
+``CAPS`` is a constant of the build, so no reset, power-down or mode changes
+it. A write to it changes nothing and still sets ``DONE``, as for the other
+read-only registers. The revision field is 1 in both products of release 1.2,
+which carry ECO 1 (see the specification, section "ECO 1"). Parts of
+releases 1.0 and 1.1 have no ``CAPS``, and 0x13 reads 0 there as any unused
+address does. A revision of 0 therefore means that the part has no
+capability register and that its lane count is unknown. Parts of releases
+1.0 and 1.1 cannot be told apart by their registers, so your software must
+then know the part by other means.
 
 Commit
 ~~~~~~

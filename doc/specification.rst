@@ -2346,6 +2346,10 @@ to the frozen RTL: release 1.0 rebuilt from the changed sources gives the
 same final DEF, netlist and GDS at both levels, byte for byte, and the
 partition's final netlist is proved equal to the changed RTL.
 
+One functional change followed the freeze, the capability register of
+release 1.2. It is made as an ECO on the routed tops, and the frozen RTL and
+scripts stay as they are (section "ECO 1").
+
 Two-lane derivative
 ===================
 
@@ -2563,3 +2567,189 @@ workload.
 
 The worst ``VDD_AO`` drop lies at the north end of the inner strip, by the
 input staging SRAMs, and not at the elbow.
+
+ECO 1
+=====
+
+Both products read ``ID`` = 0x5AD4, and no register gave the lane count, so
+the SoC's software could not tell the one-lane engine from the two-lane one
+or choose its volume rate by the lane count. ECO 1 adds one read-only
+register, ``CAPS`` at ring address 0x13, which holds ``LANES`` in bits
+``[3:0]`` and the register-map revision, 1, in bits ``[7:4]``. It reads
+exactly 0x0011 on the one-lane product and 0x0012 on the two-lane one. The
+interface description gives the register and what a part without it reads
+(section "Registers").
+
+Release 1.2 is both products with ECO 1. Releases 1.0 and 1.1 stay buildable
+and signed off unchanged.
+
+Patches
+-------
+
+The partitions and the rest of the top were closed and signed off, so the
+register is added as a functional ECO on each product's signed-off routed
+top, under the specification's rules for a change asked for as an ECO. The
+frozen RTL, the locked bench and the base flow's stage scripts are not
+edited, so every base stage keeps its inputs. Only the level check, the reset check, the
+hand-off scripts and the fault planting gained the ECO'd level's name, and
+they give the base levels what they gave before. The change is held in two
+patches,
+which ``eco/apply.sh`` applies to copies of ``rtl/`` and ``tb/srad_tb.sv``
+in ``build/eco1`` (``make eco1-sources``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+   * - ``eco/srad_ring_node.eco1.patch``
+     - one arm of the read select in ``srad_ring_node`` (``ADDR_CAPS`` =
+       ``8'h13``, ``read_value = {8'd0, 4'd1, 4'(srad_pkg::LANES)}``). It
+       adds no register, so the scan chains and clock trees are unchanged.
+   * - ``eco/srad_tb.eco1.patch``
+     - ``CAPS`` is read against its exact value for ``LANES`` after each
+       reset in ``reset_clk``, ``reset_ring`` and ``reset_both``, in
+       mid-traffic in ``workload``, and written and read back unchanged in
+       ``limits``.
+
+The checks go into existing runs because sign-off's bench and gate-level
+checks run only the design's own bench. The locked ``tb/srad_tb.sv`` is not
+edited. The ECO's design descriptions (``designs/srad_top_eco1.json`` and
+``designs/srad_top_x2_eco1.json``) name the patched copies.
+
+ECO stage
+---------
+
+The new arm is on ``ring_clk`` at 100 MHz, so its setup is not at risk, but
+its hold is. ``ring_clk`` carries 300 ps of hold uncertainty in both modes,
+and a decode of ``serve_addr`` into ``ring_out_data`` has well under 100 ps
+of delay at FF. Hold at FF in both modes is therefore the ECO's first timing
+check. The base meets it with delay chains ahead of the ring node's
+read-data registers, so the new term joins each changed data bit at the net
+ahead of that bit's existing chain and has a delay cell of its own. No cone
+is replaced, because a resynthesised cone would remove start cells and their
+delay chains.
+
+The stage runs on the base product's final top database
+(``flow/srad_top/eco1_edit.tcl``, ``eco1_route.tcl``, ``eco1_splice.py`` and
+``eco1_db.tcl``, then the top's own ``finish.tcl``). It locks every start
+cell and places eight gates in free sites about 10 um from the ring node's
+read-data registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - inputs
+     - role
+   * - NOR3, AND5
+     - inverted outputs of the ``serve_addr`` registers
+     - decode of address 0x13
+   * - NOR2
+     - inverted outputs of ``serve`` and ``expect_data``
+     - a data word of a request served here
+   * - AND3
+     - ``serve_write`` inverted, ``ring_in_valid``, ``ring_rst_n``
+     - a read, with its data word valid, out of reset
+   * - AND4
+     - the four gates above
+     - the read term of ``CAPS``
+   * - HB4xp67
+     - the term
+     - delay cell for hold
+   * - OR2, one for each changed bit
+     - the delayed term and the net ahead of the bit's delay chain
+     - joins the term to ``ring_out_data`` bits 0 and 4 at one lane, bits 1
+       and 4 at two
+
+The 23 changed nets are then routed on M2 to M5 in a session that reads the
+edit's DEF and holds every other net as special wiring, so the router moves
+no other wire. The result is spliced into the edit's DEF and a database.
+The top's own final stage then fills the rows and writes the final layout,
+from which the GDS, the top's views and its timing are written. The
+partitions are untouched, and the ECO'd top uses the base product's
+partition, its views and its bump list.
+
+Sign-off
+--------
+
+Every target of this specification holds for the ECO'd tops unchanged, and
+both modes are signed off as for the base tops. Each ECO'd top has its own
+level and sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - one lane
+     - two lanes
+   * - level, build folder
+     - ``srad_top_eco1``, ``build/srad_top_eco1``
+     - ``srad_top_x2_eco1``, ``build/srad_top_x2_eco1``
+   * - sign-off configuration
+     - ``signoff/srad_top_eco1.toml``
+     - ``signoff/srad_top_x2_eco1.toml``
+   * - limits and power file, included
+     - ``srad_top.limits.toml``, ``srad_top.power.toml``
+     - ``srad_top_x2.limits.toml``, ``srad_top_x2.power.toml``
+   * - start of the ``[frozen]`` table
+     - ``build/srad_top/final.def``
+     - ``build/srad_top_x2/final.def``
+
+In both configurations ``files.synth`` is the resynthesised patched RTL,
+which equivalence compares with the ECO'd netlist. The ``[frozen]`` table
+keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+``clock_tree``, the layers M6 to M9 and the vias V5 to V8. The ECO's own
+goals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at most
+   * - ``cells_added``
+     - 8
+   * - ``cells_removed``
+     - 0
+   * - ``cells_moved``
+     - 0
+   * - ``nets_rerouted``
+     - 23
+
+The project's own checks run on the ECO'd netlist and database, and the
+level check runs with the partitions' own sign-off runs. The DRC sample must
+include every window that holds an ECO cell or a changed net. The run record
+of ECO 1 lists those windows and the base products' final DEF, netlist and
+GDS checksums.
+
+Building it
+-----------
+
+You append ``-x2`` to a target for the two-lane product
+(``make signoff-eco1-x2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make srad_top-eco1``
+     - the ECO on the base's final top, to GDS, with its timing and checks
+   * - ``make srad_top-eco1-timing``
+     - the report of the new arm's hold and setup paths in both modes at SS
+       and FF
+   * - ``make signoff-eco1``
+     - sign-off of the ECO'd top, the project's own checks on its netlist
+       and database, and the level check
+   * - ``make handoff-eco1``
+     - the ECO'd top's hand-off views, read back
+   * - ``make signoff``
+     - the base levels, their sign-off, then the ECO and its sign-off
+   * - ``make handoff``
+     - the ECO'd top's views in ``build/handoff_eco1``
+       (``build/handoff_x2_eco1`` for two lanes), with the base product's
+       partition files unchanged
+
+With ``ECO=`` on the command line (``make signoff ECO=``) the build leaves
+ECO 1 out and builds and signs off releases 1.0 and 1.1 exactly as they were
+released, with their hand-off in ``build/handoff`` and ``build/handoff_x2``.
