@@ -2587,15 +2587,14 @@ Patches
 -------
 
 The partitions and the rest of the top were closed and signed off, so the
-register is added as a functional ECO on each product's signed-off routed
-top, under the specification's rules for a change asked for as an ECO. The
-frozen RTL, the locked bench and the base flow's stage scripts are not
-edited, so every base stage keeps its inputs. Only the level check, the reset check, the
+register is added as a functional ECO on each product's signed-off routed top,
+under the specification's rules for a change asked for as an ECO. The frozen
+RTL, the locked bench and the base flow's stage scripts are not edited, so
+every base stage keeps its inputs. Only the level check, the reset check, the
 hand-off scripts and the fault planting gained the ECO'd level's name, and
 they give the base levels what they gave before. The change is held in two
-patches,
-which ``eco/apply.sh`` applies to copies of ``rtl/`` and ``tb/srad_tb.sv``
-in ``build/eco1`` (``make eco1-sources``):
+patches, which ``eco/apply.sh`` applies to copies of ``rtl/`` and
+``tb/srad_tb.sv`` in ``build/eco1`` (``make eco1-sources``):
 
 .. list-table::
    :header-rows: 1
