@@ -52,6 +52,25 @@ srad_top,sustained_rate_ratio,1.05825
 srad_top,synth_cells,9878
 srad_top,timed_endpoints,13647
 srad_top,wire_length_um,125523
+srad_top_eco1,bench_lanes,1
+srad_top_eco1,bench_plane_stall_cycles,38
+srad_top_eco1,bench_voxels_per_cycle,0.996
+srad_top_eco1,bench_window_end_ns,46502
+srad_top_eco1,bench_window_start_ns,21821
+srad_top_eco1,cell_area_um2,2528.46
+srad_top_eco1,core_area_um2,107086
+srad_top_eco1,die_area_um2,108504
+srad_top_eco1,excepted_endpoints,582
+srad_top_eco1,exceptions,18
+srad_top_eco1,hold_slack_ns,0.015859
+srad_top_eco1,max_delays_ns,1
+srad_top_eco1,period_ns,1
+srad_top_eco1,power_mw,121.599
+srad_top_eco1,setup_slack_ns,0.1277
+srad_top_eco1,sustained_rate_ratio,1.05825
+srad_top_eco1,synth_cells,10015
+srad_top_eco1,timed_endpoints,13647
+srad_top_eco1,wire_length_um,125690
 srad_top_x2,bench_lanes,2
 srad_top_x2,bench_plane_stall_cycles,22
 srad_top_x2,bench_voxels_per_cycle,1.96

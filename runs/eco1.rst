@@ -1,0 +1,231 @@
+ECO 1, the capability register (E01 to E04)
+============================================
+
+ECO 1 adds the read-only register ``CAPS`` at ring address 0x13 to both
+products' signed-off routed tops, as the specification's section "ECO 1"
+describes. The runs below took release 1.0's and the derivative's final top
+databases as they were signed off, and every layout session ran on eight
+threads.
+
+The change
+----------
+
+The patched RTL adds one arm to the ring node's read select. In the
+netlist that arm is a term that is true only in the cycle that returns the
+data word of a served read of 0x13:
+
+.. code-block:: text
+
+   caps = ring_rst_n & ring_in_valid & expect_data & serve & !serve_write
+          & (serve_addr == 8'h13)
+   D(ring_out_data[b]) = D_base(ring_out_data[b]) | caps   for b in {0, 4} (one lane), {1, 4} (two)
+
+In that cycle the base's read select gives 0 for 0x13, an unmapped address,
+so the OR of the term is the whole change. The stage finds each register's
+data pin and walks back through its hold delay chain to the net that drives
+the chain, and joins the term there. No gate of the base is removed, sized
+or moved, and no register is added, so the scan chains and the clock tree
+stay as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - type
+     - inputs (one lane; two lanes the same registers)
+   * - ``eco1_addr_ones``
+     - NOR3x1
+     - ``serve_addr[0]``, ``[1]``, ``[4]`` inverted outputs
+   * - ``eco1_addr_zeros``
+     - AND5x1
+     - ``serve_addr[2]``, ``[3]``, ``[5]``, ``[6]``, ``[7]`` inverted outputs
+   * - ``eco1_request``
+     - NOR2x1
+     - ``serve`` and ``expect_data`` inverted outputs
+   * - ``eco1_access``
+     - AND3x1
+     - ``serve_write`` inverted output, ``ring_in_valid`` and ``ring_rst_n``
+       at their buffered nets in the ring node (``net5333``, ``net5292``;
+       two lanes ``net5396``, ``net1374``)
+   * - ``eco1_caps``
+     - AND4x1
+     - the four above
+   * - ``eco1_caps_delay``
+     - HB4xp67
+     - ``eco1_caps``
+   * - ``eco1_data0``, ``eco1_data4`` (two lanes ``eco1_data1``, ``eco1_data4``)
+     - OR2x2
+     - the delayed term and the net ahead of the bit's chain: ``_05254_``
+       (AO32, 9 delay cells) and ``_05304_`` (AO21, 11); two lanes
+       ``_05447_`` (AO32, 10) and ``_05476_`` (INV, 8)
+
+The 23 changed nets are the eight new ones (``eco1_*_y``), the two nets
+ahead of the chains, and the 13 nets that gained a pin: the inverted outputs
+of ``serve_addr[0]`` to ``[7]``, ``serve``, ``serve_write`` and
+``expect_data`` (``_01135_`` to ``_01142_``, ``_01228_``, ``_01227_``,
+``_01226_``; two lanes ``_01182_`` to ``_01189_``, ``_01275_``,
+``_01274_``, ``_01273_``) and the two input nets above. Each list is written
+by the stage to ``build/LEVEL/eco_cells.txt`` and ``eco_nets.txt``.
+
+The area round the ring node's registers is full, so the legalizer put the
+gates in the nearest free sites, 6 to 13 um from their targets at one lane
+(at about (95, 177) um) and 6 to 19 um at two (about (104, 183) um). Every
+start cell was locked. The fill of the rows was taken out for the edit and
+put back by the top's final stage, which gives every gap that no new cell
+took the same filler cells under the same names. Where the new cells stand,
+29 fillers of the base are gone and two (one at two lanes) became narrower
+under their names. Every other one of the base's 600,217 components (652,953
+at two lanes) is in the final DEF with its cell, place and orientation.
+
+The changed nets were routed on M2 to M5 in a session that read the edit's
+DEF and turned the wires of the other 20,487 nets into special wiring of
+the same shapes. The router closed with no violation, 252 um of wire at
+one lane, and the routes were spliced into the edit's DEF by
+``flow/srad_top/eco1_splice.py``, which refuses a net whose pins differ.
+
+Trials
+------
+
+E01 was the first trial on both tops, with seven gates and no delay cell.
+``[frozen]`` passed with ``cells_added`` 7 and ``nets_rerouted`` 22, and
+equivalence proved the ECO'd netlist equal to the resynthesised patched RTL
+(2,838 registers). The flow's own timing of the new arm gave the one-lane
+top +44.6 ps of hold at FF, but the derivative's ``ring_out_data[4]``, whose
+chain is eight cells behind an inverter, only +6.2 ps::
+
+   u_ring_node.serve_addr[4]$_DFFE_PP_/QN    131.4
+   eco1_addr_ones/Y  eco1_caps/Y  eco1_data4/Y    180.0
+   hold1799 ... hold7811 (8 delay cells)       400.1 data arrival
+   clock 109.6 + uncertainty 300.0 - CRPR 10.7 - hold 5.0 = 393.9 required
+   slack 6.2 (MET)
+
+That is under the 15 ps that the top's flow keeps in hand for hold, so the
+stage got a delay cell of its own on the term (E02). Hold of the new arm at
+FF then read +75.2 ps at one lane and +40.8 ps at two, in both modes; setup
+at SS kept over 3.2 ns.
+
+E02 ran the whole sign-off of ``srad_top_eco1`` in the working build. 29
+checks passed, among them equivalence, ``[frozen]`` (14 of 14, 0 changes to
+ports, pins, pin order, outline, placement, clock tree and M6 to M9 with
+V5 to V8), slack (36 of 36), DRC, LVS, IR drop and the gate-level bench.
+Four failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it said
+     - cause and fix
+   * - grid
+     - ``1148376 supply pins are on no net of their kind``
+     - The database made from the spliced DEF had no supply rules, since a
+       DEF does not carry them, so the final stage's fill was never tied.
+       The edit now writes the base's rules and the database stage adds
+       them; grid then passed 9 of 9.
+   * - faults
+     - ``caps_lanes: no item of bench went from pass to fail``
+     - The bench patch was not yet in. With it the bench reads ``CAPS``.
+   * - levels
+     - ``srad_iter: no run of its own has judged this GDS``
+     - The partition had not been signed off in that build. ``make
+       signoff`` signs it off first.
+   * - record
+     - ``runs/signoff.csv has no row for srad_top_eco1``
+     - The ECO's figures are recorded by the run with ``--record``.
+
+The patched bench was seen to fail on the unpatched ring node (sign-off's
+bench check of the ECO configuration with the ring node's copy put back to
+the frozen file, at one lane)::
+
+   FAIL  bench        11 of 16 items passed, 100 s
+     fail run/test=workload: BENCH FAIL CAPS read 0x0000, expected 0x0011 in mid-traffic (input volume 3 beat 3, output volume 1 beat 256)
+     fail run/test=reset_clk: BENCH FAIL CAPS read 0x0000, expected 0x0011 after the first reset
+     fail run/test=reset_ring: BENCH FAIL CAPS read 0x0000, expected 0x0011 after the first reset
+     fail run/test=reset_both,seed=3: BENCH FAIL CAPS read 0x0000, expected 0x0011 after the first reset
+     fail run/test=limits: BENCH FAIL CAPS read 0x0000, expected 0x0011 after a write of ffff with the output at volume 1 beat 58
+
+In Verilator runs of the bench alone, the patched bench failed the same five
+runs at two lanes on the unpatched ring node, on an arm with its fields
+swapped (``CAPS read 0x0021, expected 0x0012``) and on one with a wrong lane
+field (``CAPS read 0x0012, expected 0x0011``), and the frozen bench passed
+all twelve runs on the patched ring node at both lane counts. It never
+addresses 0x13.
+
+Sign-off of release 1.0 with ECO 1 (E03)
+----------------------------------------
+
+E03 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+458b9b6, beside the locked limits, with an empty ``build/`` and an empty
+``HOME``. It rebuilt release 1.0 from the committed files, signed off both
+of its levels, ran the project's own checks and the level check, then built
+ECO 1 on the top and signed it off, in 108 minutes::
+
+   SIGNOFF PASS srad_iter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS srad_top: 31 passed; not applicable: frozen, antenna, record
+   levels: PASS
+   SIGNOFF PASS srad_top_eco1: 32 passed; not applicable: antenna, record
+   eco_drc_windows: PASS all 4 windows of the ECO were checked
+
+Release 1.0's final DEF, netlist and GDS of both levels in that clone have
+the checksums of its signed-off runs I19 and T-H13 (2a7cc2181b2fac8b and
+44674da77ce706a6 for the DEFs, e21bafea063cd503 and 5b4536fde57d4794 for
+the netlists, 6c8c8c5812248587 and 7419fc1ddbe2f22f for the GDS), and
+``--record`` rewrote none of release 1.0's rows of ``runs/signoff.csv``. The
+ECO'd top's files are the same in the clone and in the working build (DEF
+ede8424ab5f5b8fe, netlist 55d1f446bd0534d0, GDS 2977b274f421fc2a).
+
+``srad_top_eco1`` in that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``frozen``
+     - 14 of 14: ports, pins, pin order, outline, placement, clock tree and
+       M6 to M9, V5 to V8 unchanged; ``cells_added`` 8, ``cells_removed`` 0,
+       ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 23, within
+       the goals
+   * - ``equiv``
+     - 6 of 6 against the resynthesised patched RTL: 87 outputs, 2,838
+       registers' next states, clocks, resets and 1,052 macro inputs
+   * - ``slack``
+     - 36 of 36; setup +127.7 ps at SS, hold +15.9 ps at FF in both modes,
+       as the base top (its worst hold path is not on the new arm)
+   * - ``bench``, ``gatesim``
+     - 16 of 16 and 24 of 24, with ``CAPS`` read as 0x0011 in the five runs;
+       0.996 voxels a cycle, worst plane 38 stall cycles
+   * - ``mutants``
+     - 2 of 2 bars; survivors 6, 12 and 26, release 1.0's top survivors
+   * - ``faults``
+     - 7 of 7, ``caps_lanes`` among them
+   * - ``drc``, ``lvs``, ``grid``, ``ir``
+     - DRC on 218 of 1,089 windows with no violation, the four windows of
+       the ECO among them; LVS 7 of 7; grid 9 of 9; ``VDD_SRAD`` drop
+       1.676%, as the base
+   * - ``levels``
+     - 1 of 1, with the partition's own run of the same GDS and RTL
+
+The hold of the new arm itself is not among the reported worst paths. The
+flow's own timing of the new arm on its extraction
+(``make srad_top-eco1-timing``) gives +75.2 ps at FF and +397.8 ps at SS in
+both modes, from ``expect_data`` to ``ring_out_data[0]``.
+
+The project's own checks on the ECO'd netlist and database passed:
+
+.. code-block:: text
+
+   upf power/srad_top.upf: PASS
+   power_cycle netlist: PASS (518 s): 66024 cycles, two power cycles, 4096 beats matched after each
+   scan_shift iter: PASS (2 s): 8 chains of srad_iter, 1436 cycles
+   scan_shift top: PASS (3 s): 37 chains of srad_top, 1436 cycles, pm_rail_en held at 1
+   reset_x rtl: PASS (1 s): 4 runs
+   reset_x netlist: PASS (4 s): 4 runs
+   levels: PASS
+
+The last step, the hand-off of the ECO'd top, failed: ``views.tcl`` opened
+``power/srad_top_eco1.bumps.csv``, a bump list that does not exist. Commit
+6cf8fdf gave the ECO's settings its base product's bump list, and ``make
+handoff`` in the same clone at that commit then wrote the ECO'd top's views
+and read them back (``readback of build/handoff_eco1/srad_top: all 17 checks
+passed``, six hand-off SDCs passing, 31 files in the manifest).
