@@ -21,7 +21,8 @@ Table of runs
 -------------
 
 Partition runs are I01 to I19 and top runs carry a ``T-`` prefix. The
-two-lane derivative's runs carry a ``D-`` prefix. The source
+two-lane derivative's runs carry a ``D-`` prefix, and the runs of ECO 1 an
+``E``. The source
 column tells where the slack comes from: ``place`` is the flow's own timing
 after placement with an ideal clock, ``tree`` the flow's own after the clock
 tree, ``route`` the flow's own on its extraction of the routed layout,
@@ -702,6 +703,44 @@ views, so its figures are estimates too.
      - 0
      - 58.7%
      - 19,728 placed
+   * - E01
+     - top, top x2
+     - ECO 1 trial: seven gates of the ``CAPS`` arm on the signed-off tops
+     - GDS
+     - route
+     - \-
+     - 0
+     - +44.6 FF, +6.2 FF (new arm)
+     - \-
+     - 0
+     - \-
+     - 7 added
+   * - E02
+     - top
+     - ECO 1 with a delay cell on the term; first whole sign-off of
+       ``srad_top_eco1``, grid, faults, levels and record failed
+     - GDS
+     - sign-off
+     - +127.7
+     - 0
+     - +15.9 FF
+     - \-
+     - 0
+     - 57.8%
+     - 19,198 placed
+   * - E03
+     - top
+     - ECO 1 on release 1.0, supply rules carried into the spliced
+       database, bench patch; ``make signoff`` in a clean clone
+     - GDS
+     - sign-off
+     - +127.7
+     - 0
+     - +15.9 FF
+     - \-
+     - 0
+     - 57.8%
+     - 19,198 placed
 
 Notes on the columns:
 
@@ -745,6 +784,7 @@ Records
 - `Sign-off from a clean checkout and release 1.0 <release.rst>`_ (I19,
   T-H13)
 - `Two-lane derivative <derivative.rst>`_ (D-I01, D-I02, D-T01, D-T02)
+- `ECO 1, the capability register <eco1.rst>`_ (E01 to E04)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)
