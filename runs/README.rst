@@ -741,6 +741,19 @@ views, so its figures are estimates too.
      - 0
      - 57.8%
      - 19,198 placed
+   * - E04
+     - top x2
+     - ECO 1 on the derivative, sign-off in a clean clone; ``faults``
+       failed on the level check's ``boundary/shift_FF``
+     - GDS
+     - sign-off
+     - +83.5
+     - 0
+     - +14.8 FF
+     - \-
+     - 0
+     - 58.7%
+     - 19,736 placed
 
 Notes on the columns:
 

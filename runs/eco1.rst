@@ -229,3 +229,48 @@ The last step, the hand-off of the ECO'd top, failed: ``views.tcl`` opened
 handoff`` in the same clone at that commit then wrote the ECO'd top's views
 and read them back (``readback of build/handoff_eco1/srad_top: all 17 checks
 passed``, six hand-off SDCs passing, 31 files in the manifest).
+
+Sign-off of the derivative with ECO 1 (E04)
+-------------------------------------------
+
+E04 started ``make signoff-x2 SIGNOFF_ARGS=--record`` in a fresh clone of
+commit 85a7aac, beside the locked limits and with an empty ``build/``. It
+signed off the derivative's levels again, and was then stopped before its
+own checks, to leave time for the ECO, and ``make signoff-eco1-x2
+SIGNOFF_ARGS=--record`` ran in the same clone::
+
+   SIGNOFF PASS srad_iter_x2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS srad_top_x2: 31 passed; not applicable: frozen, antenna, record
+   SIGNOFF FAIL srad_top_x2_eco1 (not signed off): 31 passed; failed: faults; not applicable: antenna, record
+   eco_drc_windows: PASS all 10 windows of the ECO were checked
+
+The derivative's final DEF, netlist and GDS of both levels kept release
+1.1's checksums (03533326cc82eb13, 8928ccc421aef061, 9ce630edf2327631 for
+the partition, 004b386091eb7d76, a1f85eab61a67cdf, 9af2bf25f721d8a4 for the
+top), and the ECO'd top's DEF and netlist are those of the working build
+(de4a3084afd7b135, 9009c04b04b823ae).
+
+In ``srad_top_x2_eco1``, ``[frozen]`` passed 14 of 14 with the same figures
+as at one lane (8 cells added, 23 nets rerouted, nothing removed, resized or
+moved), equivalence 6 of 6, slack 36 of 36 (setup +83.5 ps at SS, hold
++14.8 ps at FF, as the base), bench and gate-level bench with ``CAPS`` read
+as 0x0012 (1.96 voxels a cycle, 22 stall cycles), mutants 2 of 2
+(survivors 6, 13 and 26, the base's), DRC on 260 of 1,296 windows with no
+violation and all ten windows of the ECO among them, LVS, grid and IR drop
+(``VDD_SRAD`` 1.919%, as the base). The fault ``caps_swapped`` was caught.
+
+``faults`` failed 5 of 7: the two faults of the level check
+(``flat_hold_miss`` and ``boundary_hold_better``) were in error because the
+level check fails on the clean copy::
+
+   levels boundary/shift_FF: FAIL views against flat nearest to the bound -2.7 ps (u_iter2/scan_out[7] hold, at most 2.7), inputs under the partition's budget: none
+   levels: FAIL (1: boundary/shift_FF)
+
+The base derivative passed this comparison at 2.7 ps, within the bound. The
+flat timing itself passed (hold +10.0 ps at FF in both modes), and so did
+the boundary comparison in ``func`` mode. Why the ECO'd top's comparison of
+that scan output moved is not found; the ECO's nets are in the ring node
+and none reaches ``u_iter2``. The next step is to compare the boundary
+tables of ``srad_top_x2`` and ``srad_top_x2_eco1`` for that pin. The
+derivative's own checks on the ECO'd netlist were still running when this
+record was written, and are not reported here.

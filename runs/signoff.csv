@@ -90,3 +90,22 @@ srad_top_x2,sustained_rate_ratio,1.1025
 srad_top_x2,synth_cells,10345
 srad_top_x2,timed_endpoints,13935
 srad_top_x2,wire_length_um,136874
+srad_top_x2_eco1,bench_lanes,2
+srad_top_x2_eco1,bench_plane_stall_cycles,22
+srad_top_x2_eco1,bench_voxels_per_cycle,1.96
+srad_top_x2_eco1,bench_window_end_ns,24310
+srad_top_x2_eco1,bench_window_start_ns,11773
+srad_top_x2_eco1,cell_area_um2,2574.3
+srad_top_x2_eco1,core_area_um2,122444
+srad_top_x2_eco1,die_area_um2,123960
+srad_top_x2_eco1,excepted_endpoints,582
+srad_top_x2_eco1,exceptions,18
+srad_top_x2_eco1,hold_slack_ns,0.014843
+srad_top_x2_eco1,max_delays_ns,1
+srad_top_x2_eco1,period_ns,1
+srad_top_x2_eco1,power_mw,157.692
+srad_top_x2_eco1,setup_slack_ns,0.08352
+srad_top_x2_eco1,sustained_rate_ratio,1.1025
+srad_top_x2_eco1,synth_cells,10392
+srad_top_x2_eco1,timed_endpoints,13935
+srad_top_x2_eco1,wire_length_um,137093
