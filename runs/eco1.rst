@@ -270,7 +270,14 @@ The base derivative passed this comparison at 2.7 ps, within the bound. The
 flat timing itself passed (hold +10.0 ps at FF in both modes), and so did
 the boundary comparison in ``func`` mode. Why the ECO'd top's comparison of
 that scan output moved is not found; the ECO's nets are in the ring node
-and none reaches ``u_iter2``. The next step is to compare the boundary
-tables of ``srad_top_x2`` and ``srad_top_x2_eco1`` for that pin. The
+and none reaches ``u_iter2``. The boundary tables (hold slack of the pin in
+ps, through the view and flat) show a shift of half a picosecond in both,
+and a difference that grew by 0.01 ps onto the bound::
+
+   srad_top_x2       views 166.86   flat 169.55   difference 2.69
+   srad_top_x2_eco1  views 166.34   flat 169.04   difference 2.70
+
+The next step is to find which wire of the ECO'd top slowed that path by
+0.5 ps at FF. The
 derivative's own checks on the ECO'd netlist were still running when this
 record was written, and are not reported here.
