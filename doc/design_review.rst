@@ -272,10 +272,16 @@ built design's RTL, constraints, run records and testbench.
      - Only the changed nets are routed, in a session from the DEF in which
        every other net is held as special wiring, and the result is spliced
        into the edit's DEF and database. The goal is set from that trial,
-       and the run record lists the nets.
+       and the run record lists the nets. Special wiring keeps only the
+       layer's spacing, so the held clock nets' non-default spacing is
+       kept by keep-outs around their wires, and the stage measures every
+       changed net against those wires.
      - ``[frozen]`` layers M6 to M9 and V5 to V8; the goal
        ``nets_rerouted``; DRC windows of every ECO cell and changed net,
-       listed in the run record of ECO 1
+       listed in the run record of ECO 1; the route stage's spacing
+       measure, seen to fail on the route without keep-outs (run E05), and
+       the level check of the two-lane ECO'd top that the lost spacing
+       failed (run E04)
    * - EC-3
      - medium
      - Checked by an extra bench, ``CAPS`` is never simulated at sign-off,

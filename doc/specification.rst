@@ -2663,7 +2663,10 @@ read-data registers:
 
 The 23 changed nets are then routed on M2 to M5 in a session that reads the
 edit's DEF and holds every other net as special wiring, so the router moves
-no other wire. The result is spliced into the edit's DEF and a database.
+no other wire. Keep-outs around the held clock wires keep their
+non-default spacing, which special wiring does not carry, and the stage
+stops if any changed net stands closer to such a wire than its rule. The
+result is spliced into the edit's DEF and a database.
 The top's own final stage then fills the rows and writes the final layout,
 from which the GDS, the top's views and its timing are written. The
 partitions are untouched, and the ECO'd top uses the base product's

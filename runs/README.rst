@@ -754,6 +754,19 @@ views, so its figures are estimates too.
      - 0
      - 58.7%
      - 19,736 placed
+   * - E05
+     - top, top x2
+     - ECO 1's route keeps the clock trees' non-default spacing by
+       keep-outs and measures it; the ECO stages again from the edit
+     - GDS
+     - route
+     - \-
+     - 0
+     - +75.4 FF, +41.9 FF (new arm)
+     - \-
+     - 0
+     - \-
+     - 8 added
 
 Notes on the columns:
 
@@ -797,7 +810,7 @@ Records
 - `Sign-off from a clean checkout and release 1.0 <release.rst>`_ (I19,
   T-H13)
 - `Two-lane derivative <derivative.rst>`_ (D-I01, D-I02, D-T01, D-T02)
-- `ECO 1, the capability register <eco1.rst>`_ (E01 to E04)
+- `ECO 1, the capability register <eco1.rst>`_ (E01 to E05)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)

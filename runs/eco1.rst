@@ -1,4 +1,4 @@
-ECO 1, the capability register (E01 to E04)
+ECO 1, the capability register (E01 to E05)
 ============================================
 
 ECO 1 adds the read-only register ``CAPS`` at ring address 0x13 to both
@@ -79,9 +79,10 @@ at two lanes) is in the final DEF with its cell, place and orientation.
 
 The changed nets were routed on M2 to M5 in a session that read the edit's
 DEF and turned the wires of the other 20,487 nets into special wiring of
-the same shapes. The router closed with no violation, 252 um of wire at
-one lane, and the routes were spliced into the edit's DEF by
-``flow/srad_top/eco1_splice.py``, which refuses a net whose pins differ.
+the same shapes, with keep-outs that carry the clock trees' non-default
+spacing (from E05). The router closed with no violation, and the routes
+were spliced into the edit's DEF by ``flow/srad_top/eco1_splice.py``, which
+refuses a net whose pins differ.
 
 Trials
 ------
@@ -277,7 +278,89 @@ and a difference that grew by 0.01 ps onto the bound::
    srad_top_x2       views 166.86   flat 169.55   difference 2.69
    srad_top_x2_eco1  views 166.34   flat 169.04   difference 2.70
 
-The next step is to find which wire of the ECO'd top slowed that path by
-0.5 ps at FF. The
-derivative's own checks on the ECO'd netlist were still running when this
-record was written, and are not reported here.
+The derivative's own checks on the ECO'd netlist were still running when
+E04 was stopped, and are not reported.
+
+The cause: the ECO route broke the clock tree's spacing (E05)
+-------------------------------------------------------------
+
+The paths through ``u_iter2/scan_out[7]`` at FF in ``shift`` mode were
+reported in full on E04's base and ECO'd tops, through the views and flat
+(``report_checks -through`` after the setup of
+``flow/srad_top/boundary.tcl``). Launch and data arrival were the same within
+0.001 ps. What moved was the end: the output budget of
+``scan_out[28]`` counts from the top register nearest the mean clock
+arrival (``at_mean_arrival``), and that register changed, from
+``u_stage_out.gather[4][8]`` (required time 224.071 ps) to
+``u_stats.sum_acc[24]`` (224.589 ps). Both hold and setup slack of the path
+fell by 0.5 ps, and the allowance of the comparison, which grows by 1% of
+the slack beyond 100 ps, fell with it.
+
+The mean moved because a clock net had changed. Of the 1,405 nets whose
+capacitance differed between the two final SPEFs, the largest change off
+the ECO's own nets was ``clknet_7_3__f_clk``, a net of the tree with the
+non-default rule ``CTS_NDR_0`` (double spacing), from 5.38 to 6.18 fF. The
+changed net ``eco1_data4_y`` ran on M4 for 12 um on the track next to that
+net's M4 wire, 24 nm from it where the rule asks for 48. The route session
+holds every other net as special wiring, and special wiring keeps only the
+layer's own spacing, so the rule of the held clock nets was lost.
+
+``flow/srad_top/eco1_route.tcl`` now puts a keep-out around each metal box
+of every held net with a non-default rule, wide by what the rule's spacing
+adds to the layer's, and after the route measures every changed net's
+metal against those nets' wires and stops if any stands closer than the
+rule. The router's last check also reports each held wire that stands
+closer than the layer's spacing to a keep-out; those markers, which name
+one held net and a keep-out and nothing else, are counted apart, and any
+other marker still stops the stage.
+
+The measurement was seen to fail once: the same session with the keep-outs
+left out gave E04's route again and stopped on 12 boxes in three nets::
+
+   _01182_ clknet_6_1_0_clk M5 gap 24 < 48
+   _01187_ clknet_leaf_0_ring_clk M3 gap 18 < 36
+   eco1_data4_y clknet_7_3__f_clk M4 gap 24 < 48
+   eco1_route: 12 changed-net boxes closer to a net with a non-default rule than it allows
+
+E05 ran the ECO stages again from the edit onwards in E04's clones, with the
+route of commit 903a280, at both lane counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one lane
+     - two lanes
+   * - keep-outs for non-default spacing
+     - 5,374
+     - 6,397
+   * - router markers / of held wires beside a keep-out
+     - 0 / 7,121
+     - 0 / 8,532
+   * - changed-net boxes closer than a held net's rule
+     - 0 of 974
+     - 0 of 964
+   * - new arm's hold at FF / SS, both modes (``make srad_top-eco1-timing``)
+     - +75.4 / +398.0 ps
+     - +41.9 / +337.9 ps
+   * - level check with the flow's timing (``make levels-timing-eco1``)
+     - PASS
+     - PASS
+
+At two lanes the top's port references are those of the base again, and the
+boundary table of ``u_iter2/scan_out[7]`` reads as the base's (views 166.86,
+flat 169.55 ps). The largest change of a clock net's capacitance against
+the base is now 0.16 fF, on the leaf nets ``clknet_leaf_6_ring_clk`` and
+``clknet_leaf_86_clk``, which carry no non-default rule.
+
+Two weaknesses remain and are listed here:
+
+- The derivative's own boundary comparison of ``u_iter2/scan_out[7]`` in
+  ``shift`` at FF passes with 0.005 ps to spare (a difference of 2.690 ps
+  against an allowance of 2.695). The views are the pessimistic side there
+  (their hold slack is the smaller), but any change that moves the top's
+  mean clock arrival enough to pick another reference register can fail the
+  comparison, as E04 did.
+- Changed nets may still run at the layer's spacing beside clock wires that
+  carry no non-default rule, such as the leaf nets above; their coupling is
+  in the final extraction and in every timing check.
