@@ -17,7 +17,8 @@ ECO1_INPUTS := $(COMMON_INPUTS) $(TOP_HOOKS) $(ECO1_SETTINGS) $(TOP_PARTITION_LE
 eco1_pnr = env FLOW_PRODUCT=$(ECO1_PRODUCT) $(call top_pnr,$(1))
 
 ECO1_TARGETS := eco1-sources srad_top-eco1 srad_top-eco1-synth srad_top-eco1-edit srad_top-eco1-route \
-  srad_top-eco1-finish srad_top-eco1-gds srad_top-eco1-routed-picture srad_top-eco1-boundary-views \
+  srad_top-eco1-finish srad_top-eco1-gds srad_top-eco1-routed-picture srad_top-eco1-area-picture \
+  srad_top-eco1-boundary-views \
   srad_top-eco1-flat srad_top-eco1-boundary srad_top-eco1-timing srad_top-eco1-check-final \
   signoff-eco1 drc-windows-eco1 checks-eco1 levels-eco1 levels-timing-eco1 handoff-eco1 \
   check-upf-eco1 check-power-cycle-eco1 check-scan-shift-top-eco1 check-reset-x-netlist-eco1
@@ -26,6 +27,7 @@ $(ECO1_TARGETS): FLOW_THREADS := $(TOP_THREADS)
 
 help-eco1:
 	@echo "make srad_top-eco1    ECO 1 on the product's final top, to GDS, with its timing and checks"
+	@echo "make srad_top-eco1-area-picture   a picture of the ECO's area, its cells highlighted"
 	@echo "make signoff-eco1     sign-off of the ECO'd top, its own checks and the level check"
 	@echo "make handoff-eco1     the ECO'd top's hand-off views, read back"
 
@@ -94,6 +96,18 @@ srad_top-eco1-routed-picture: srad_top-eco1-finish
 	  env QT_QPA_PLATFORM=offscreen SRAD_ITER_LEF=$(TOP_PARTITION_LEF) \
 	  LAYOUT_DEF=$(CURDIR)/$(ECO1)/final.def LAYOUT_IMAGE=$(CURDIR)/$(ECO1)/routed.png \
 	  LAYOUT_HIDDEN_LAYERS="M8 M9 V7 V8" \
+	  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/image.tcl
+
+# The ECO's area with the metal hidden, its cells and the cells that its
+# changed nets join highlighted; not part of the sign-off
+srad_top-eco1-area-picture: srad_top-eco1-finish
+	@$(STAGE) area_picture $(ECO1)/area_picture.stamp "$(ECO1)/eco_area.png" \
+	  "$(ECO1)/9_finish.stamp $(COMMON_INPUTS) $(TOP_FLOW)/image.tcl" \
+	  env QT_QPA_PLATFORM=offscreen SRAD_ITER_LEF=$(TOP_PARTITION_LEF) \
+	  LAYOUT_DEF=$(CURDIR)/$(ECO1)/final.def LAYOUT_IMAGE=$(CURDIR)/$(ECO1)/eco_area.png \
+	  LAYOUT_HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	  LAYOUT_HIGHLIGHT="$(CURDIR)/$(ECO1)/eco_cells.txt $(CURDIR)/$(ECO1)/eco_nets.txt" \
+	  LAYOUT_MARGIN=2 LAYOUT_RESOLUTION=0.04 \
 	  openroad -exit -no_init -no_splash -threads $(TOP_THREADS) $(TOP_FLOW)/image.tcl
 
 # Boundary paths, flat timing and the boundary paths in the flat netlist, as
