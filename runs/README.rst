@@ -767,6 +767,32 @@ views, so its figures are estimates too.
      - 0
      - \-
      - 8 added
+   * - E06
+     - top x2
+     - release run of the derivative with ECO 1 at commit 903a280, clean
+       clone, ``--release``: every level ``SIGNOFF PASS``
+     - GDS
+     - sign-off
+     - +83.5
+     - 0
+     - +14.8 FF
+     - \-
+     - 0
+     - 58.7%
+     - 19,736 placed
+   * - E07
+     - top
+     - release run of release 1.0 with ECO 1 at commit 903a280, clean
+       clone, ``--release``: every level ``SIGNOFF PASS``
+     - GDS
+     - sign-off
+     - +127.7
+     - 0
+     - +15.9 FF
+     - \-
+     - 0
+     - 57.8%
+     - 19,198 placed
 
 Notes on the columns:
 
@@ -810,7 +836,7 @@ Records
 - `Sign-off from a clean checkout and release 1.0 <release.rst>`_ (I19,
   T-H13)
 - `Two-lane derivative <derivative.rst>`_ (D-I01, D-I02, D-T01, D-T02)
-- `ECO 1, the capability register <eco1.rst>`_ (E01 to E05)
+- `ECO 1, the capability register <eco1.rst>`_ (E01 to E07)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)

@@ -1,4 +1,4 @@
-ECO 1, the capability register (E01 to E05)
+ECO 1, the capability register (E01 to E07)
 ============================================
 
 ECO 1 adds the read-only register ``CAPS`` at ring address 0x13 to both
@@ -364,3 +364,120 @@ Two weaknesses remain and are listed here:
 - Changed nets may still run at the layer's spacing beside clock wires that
   carry no non-default rule, such as the leaf nets above; their coupling is
   in the final extraction and in every timing check.
+
+Release runs of both products with ECO 1 (E06, E07)
+---------------------------------------------------
+
+Both runs took a fresh clone of commit 903a280, beside the locked limits,
+with an empty ``build/``, and ran one at a time. Each rebuilt its base
+product from the committed files, signed off both base levels with the
+release bars, ran the project's own checks and the level check, built ECO 1
+on the top, signed off the ECO'd top with the release bars, checked its DRC
+windows, ran the own checks and the level check on the ECO'd netlist and
+database, and wrote and read back the ECO'd top's hand-off. The release
+bars allow no open item and compare every recorded figure with
+``runs/signoff.csv``.
+
+E07 is ``make signoff SIGNOFF_ARGS=--release``, after E06, 94 minutes::
+
+   SIGNOFF PASS srad_iter: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS srad_top: 32 passed; not applicable: frozen, antenna
+   levels: PASS
+   SIGNOFF PASS srad_top_eco1: 33 passed; not applicable: antenna
+   eco_drc_windows: PASS all 4 windows of the ECO were checked
+   levels: PASS
+   PASS readback of build/handoff_eco1/srad_top: all 17 checks passed
+
+Release 1.0's final DEF, netlist and GDS of both levels kept the checksums
+of its signed-off runs I19 and T-H13 (2a7cc2181b2fac8b and
+44674da77ce706a6, e21bafea063cd503 and 5b4536fde57d4794, 6c8c8c5812248587
+and 7419fc1ddbe2f22f). The ECO'd top's final DEF is 32d958953589fe1d (the
+route with keep-outs), its netlist 55d1f446bd0534d0 (that of E03) and its
+GDS 78732dcb7fbbfb47. In ``srad_top_eco1``: ``[frozen]`` 14 of 14 with the
+same ECO figures as at two lanes, goals 7 of 7, faults 7 of 7
+(``caps_lanes`` among them), record 21 of 21, slack 36 of 36 (setup
++127.7 ps at SS, hold +15.9 ps at FF), mutants 27 of 30 and 20 of 20
+(survivors 6, 12 and 26), DRC on 218 of 1,089 windows with the ECO's four
+(9,17; 9,18; 10,17; 10,18) in the draw, LVS 7 of 7, grid 9 of 9, drop
+``VDD_SRAD`` 1.676%, ``VSS`` 0.741%, ``VDD_AO`` 1.039%. The own checks on
+the ECO'd netlist passed (power cycle 66,024 cycles with 4,096 beats
+matched after each of two power cycles, 8 and 37 chains shifted, four-state
+reset, UPF), and so did the level check. The new arm's hold in the flow's
+timing was +75.4 ps at FF and +398.0 ps at SS in both modes. Its route put
+5,374 keep-outs and left 0 of 974 changed-net boxes closer than a clock
+wire's rule.
+
+E06 is ``make signoff-x2 SIGNOFF_ARGS=--release``, 90 minutes::
+
+   SIGNOFF PASS srad_iter_x2: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS srad_top_x2: 32 passed; not applicable: frozen, antenna
+   levels: PASS
+   SIGNOFF PASS srad_top_x2_eco1: 33 passed; not applicable: antenna
+   eco_drc_windows: PASS all 10 windows of the ECO were checked
+   levels: PASS
+   PASS readback of build/handoff_x2_eco1/srad_top: all 17 checks passed
+
+The derivative's final DEF, netlist and GDS of both levels kept release
+1.1's checksums (partition 03533326cc82eb13, 8928ccc421aef061,
+9ce630edf2327631; top 004b386091eb7d76, a1f85eab61a67cdf,
+9af2bf25f721d8a4). The ECO'd top's final DEF is a5a3cded8f095eaa (that of
+E05), its netlist 9009c04b04b823ae (that of E04, since the route changed no
+cell) and its GDS f7abd175c267ba6a.
+
+``srad_top_x2_eco1`` in E06:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``frozen``
+     - 14 of 14, 0 changes to ports, pins, pin order, outline, placement,
+       clock tree and M6 to M9 with V5 to V8; ``cells_added`` 8,
+       ``cells_removed`` 0, ``cells_resized`` 0, ``cells_moved`` 0,
+       ``nets_rerouted`` 23
+   * - ``goals``
+     - 9 of 9, the four ECO goals at their bounds, 2 lanes, 22 stall
+       cycles a plane at most, rate ratio 1.1025
+   * - ``faults``
+     - 7 of 7; ``caps_swapped`` caught by the bench's ``workload`` run
+       (``CAPS read 0x0021, expected 0x0012 in mid-traffic``), both faults
+       of the level check caught
+   * - ``record``
+     - 21 of 21 figures within 2% of the rows that E04 recorded
+   * - ``slack``
+     - 36 of 36, setup +83.5 ps at SS, hold +14.8 ps at FF, as the base
+   * - ``mutants``
+     - all 27 of 30 (90%), control 20 of 20; survivors 6, 13 and 26, the
+       base's
+   * - ``drc``, ``lvs``, ``grid``, ``ir``
+     - DRC on 260 of 1,296 windows, all ten of the ECO among them (listed
+       below); LVS 7 of 7; grid 9 of 9; drop ``VDD_SRAD`` 1.919%, ``VSS``
+       1.040%, ``VDD_AO`` 1.436%, as the base
+   * - own checks
+     - UPF, power cycle of the netlists (36,422 cycles, two power cycles,
+       4,096 beats matched after each), scan shift of 8 partition and 37
+       top chains, four-state reset of RTL and netlists: all pass
+   * - level check
+     - passes; flat hold +10.0 ps at FF in both modes, the scan output's
+       boundary comparison at -2.7 ps against 2.7 as in the base
+   * - new arm (flow's timing)
+     - hold +41.9 ps at FF and +337.9 ps at SS in both modes
+
+Sign-off's ``routing`` check notes that it held nets with a non-default rule
+to the LEF's spacing, not to their rule's; the ECO route's own measure
+(``eco1_route_ndr_spacing.rpt``, 0 of 964 boxes closer than the rule)
+covers that for the changed nets.
+
+The DRC windows of the ECO at two lanes, each holding new cells or changed
+wires, all in the sign-off's own draw (no further seed was needed): columns and rows 7,18; 8,18; 9,18; 10,18; 10,19; 10,20; 11,17;
+11,18; 11,19 and 11,20, on a grid of 9.78 um, from (68.46, 176.04) to
+(107.58, 195.60) um as the check names them.
+
+The picture below (``make srad_top-eco1-area-picture-x2`` on E06's layout,
+commit 0a2e5a5) shows the ECO's area with the metal hidden, the new cells
+and the cells that the changed nets join highlighted. The block at the top
+left is ``u_iter0``, on the L's west leg.
+
+.. image:: img/srad_top_x2_eco1_area.png
+   :alt: the ECO's area of the two-lane top, with the ECO's cells and the cells its nets join highlighted
