@@ -261,7 +261,8 @@ built design's RTL, constraints, run records and testbench.
      - sign-off slack check of ``srad_top_eco1`` and ``srad_top_x2_eco1``,
        hold at FF in both modes; the ECO's own report of the new arm's
        paths (``make srad_top-eco1-timing``); ``[frozen]`` placement; the
-       goals ``cells_added``, ``cells_removed`` and ``cells_moved``
+       goals ``cells_added``, ``cells_removed`` and ``cells_moved`` (release
+       runs E06 and E07)
    * - EC-2
      - medium
      - The router moves neighbouring wires and clock trunks to make way, so
@@ -318,4 +319,5 @@ built design's RTL, constraints, run records and testbench.
        the level's name. What the base products build is unchanged.
      - the level check (``make levels-eco1``) and the hand-off read-back
        (``make handoff-eco1``) of both ECO'd tops; the base products' final
-       DEF, netlist and GDS checksums in the run record of ECO 1
+       DEF, netlist and GDS checksums in the run record of ECO 1 (release
+       runs E06 and E07)
