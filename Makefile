@@ -3,18 +3,35 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-# Product: release 1.0 at the package's default lane count, or the two-lane
-# derivative with PRODUCT=x2. Each builds in folders of its own and has its
-# own sign-off configurations.
+# Product: release 1.0 at the package's default lane count, the two-lane
+# derivative with PRODUCT=x2, or its fast grade at 1.1 GHz with
+# PRODUCT=x2_fast. Each builds in folders of its own and has its own
+# sign-off configurations. The fast grade takes the derivative's settings
+# and then its own, its own constraints, and the RTL with ECO 1's patches,
+# synthesised whole, so it has no database ECO.
 PRODUCT ?=
+PRODUCT_SETTINGS := $(PRODUCT)
+SDC_ITER := constraints/srad_iter
+SDC_TOP := constraints/srad_top
 ifeq ($(PRODUCT),)
 SRAD_DEFINES :=
 else ifeq ($(PRODUCT),x2)
 SRAD_DEFINES := SRAD_LANES=2
 CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_ITER_FUNCTION_CHECKS ?= lock,design,bench
+else ifeq ($(PRODUCT),x2_fast)
+SRAD_DEFINES := SRAD_LANES=2
+PRODUCT_SETTINGS := x2 x2_fast
+SDC_ITER := constraints/srad_iter_x2_fast
+SDC_TOP := constraints/srad_top_x2_fast
+ECO :=
+TOP_SOURCES := eco1-sources
+CHECK_RTL_DIR := build/eco1/rtl
+export CHECK_RTL_DIR
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_ITER_FUNCTION_CHECKS ?= lock,design,bench
 else
-$(error PRODUCT must be empty (release 1.0) or x2)
+$(error PRODUCT must be empty (release 1.0), x2 or x2_fast)
 endif
 PRODUCT_SUFFIX := $(if $(PRODUCT),_$(PRODUCT))
 FLOW_PRODUCT := $(PRODUCT)
@@ -35,8 +52,8 @@ ITER_RTL ?= $(shell python3 flow/common/rtl_files.py srad_iter)
 ITER_KEEP ?=
 
 ITER_FLOW := flow/srad_iter
-ITER_SDC := constraints/srad_iter.func.sdc
-ITER_SETTINGS := $(ITER_FLOW)/settings.tcl $(if $(PRODUCT),$(ITER_FLOW)/settings_$(PRODUCT).tcl)
+ITER_SDC := $(SDC_ITER).func.sdc
+ITER_SETTINGS := $(ITER_FLOW)/settings.tcl $(foreach name,$(PRODUCT_SETTINGS),$(ITER_FLOW)/settings_$(name).tcl)
 ITER_LAYOUT_INPUTS := $(COMMON_INPUTS) $(ITER_SETTINGS) $(ITER_SDC)
 
 .PHONY: all ci-flow srad_iter srad_iter-synth srad_iter-floorplan srad_iter-scan srad_iter-pdn \
@@ -169,6 +186,19 @@ srad_iter-views: srad_iter-finish
 	    env FLOW_CORNER=$$corner $(call pnr_run,$(ITER_FLOW)/views.tcl) || exit 1; \
 	done
 
+# Trade of SLVT swaps against setup slack on a routed partition, timed with
+# this product's constraints: the fast grade's trial on the derivative's
+# final layout (TRADE_FROM). Writes nothing back.
+TRADE_FROM ?= build/srad_iter_x2
+.PHONY: srad_iter-slvt-trade
+srad_iter-slvt-trade: FLOW_THREADS := 4
+srad_iter-slvt-trade:
+	@mkdir -p $(ITER)/trial
+	@env TRADE_DB=$(TRADE_FROM)/final.odb TRADE_SPEF=$(TRADE_FROM)/final.spef \
+	  TRADE_REPORT=$(ITER)/trial/slvt_trade.txt $(call pnr_run,$(ITER_FLOW)/slvt_trade.tcl) \
+	  > $(ITER)/trial/slvt_trade.log 2>&1; status=$$?; \
+	  grep '^slvt_trade:' $(ITER)/trial/slvt_trade.log || tail -n 5 $(ITER)/trial/slvt_trade.log; exit $$status
+
 srad_iter-early: srad_iter-place
 	signoff run signoff/srad_iter$(PRODUCT_SUFFIX).toml --early $(ITER)/5_place.def
 
@@ -235,6 +265,18 @@ ci-eco1: ci-x2
 
 %-x2:
 	$(MAKE) PRODUCT=x2 $*
+
+# The fast grade: any target with -x2_fast appended, such as signoff-x2_fast
+# or handoff-x2_fast, runs with PRODUCT=x2_fast. CI runs its lock, design
+# and bench checks and its partition through placement after the
+# derivative's.
+.PHONY: ci-x2_fast
+ci: ci-x2_fast
+ci-x2_fast: ci-x2
+	$(MAKE) PRODUCT=x2_fast ci
+
+%-x2_fast:
+	$(MAKE) PRODUCT=x2_fast $*
 endif
 
 # SRAM views for sign-off, without the kit's power tables: the
@@ -282,8 +324,9 @@ levels:
 levels-timing:
 	python3 flow/check/levels.py --timing-only
 
-# The same on a flat summary with a hold miss, and on a view whose hold on
-# one pin reads 5 ps better than flat, each of which must fail there
+# The same on a flat summary with a hold miss, on a view whose hold on one
+# pin reads 5 ps better than flat, and on a partition netlist with two cells
+# in five swapped to SLVT, each of which must fail there
 LEVELS_BAD := $(CHECK_DIR)/levels_bad
 
 levels-bad:
@@ -293,9 +336,12 @@ levels-bad:
 	@sed -i 's/hold WNS [0-9.]*/hold WNS -3.0/' $(LEVELS_BAD)/flat/func_FF.summary.txt
 	@awk '$$1 == "pin" && $$3 == "rst_n" && !done { $$5 = $$5 + 5; done = 1 } { print }' \
 	  $(TOP)/boundary/views_func_FF.txt > $(LEVELS_BAD)/boundary/views_func_FF.txt
+	@awk '/^ +[A-Za-z0-9]+_ASAP7_75t_L / && ++cells % 5 < 2 { sub(/_ASAP7_75t_L /, "_ASAP7_75t_SL ") } { print }' \
+	  $(ITER)/final.v > $(LEVELS_BAD)/srad_iter.v
 	@python3 flow/check/levels.py --flat $(LEVELS_BAD)/flat --boundary $(LEVELS_BAD)/boundary \
-	  > $(LEVELS_BAD)/levels.log; status=$$?; \
-	  grep -E '^levels( (flat/func_FF|boundary/func_FF))?:' $(LEVELS_BAD)/levels.log; \
+	  --iter-netlist $(LEVELS_BAD)/srad_iter.v > $(LEVELS_BAD)/levels.log; status=$$?; \
+	  grep -E '^levels( (flat/func_FF|boundary/func_FF|slvt_partition))?:' $(LEVELS_BAD)/levels.log; \
 	  test $$status -ne 0 && grep -q '^levels flat/func_FF: FAIL' $(LEVELS_BAD)/levels.log && \
 	  grep -q '^levels boundary/func_FF: FAIL' $(LEVELS_BAD)/levels.log && \
-	  echo "levels-bad: both spoiled inputs fail as they must"
+	  grep -q '^levels slvt_partition: FAIL' $(LEVELS_BAD)/levels.log && \
+	  echo "levels-bad: the three spoiled inputs fail as they must"

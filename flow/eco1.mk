@@ -33,7 +33,7 @@ help-eco1:
 
 # Patched copies of the RTL and the bench
 ECO1_PATCHES := $(sort $(wildcard eco/*.eco1.patch))
-ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(TOP_RTL))
+ECO1_RTL := $(patsubst rtl/%,$(ECO1_SOURCES)/rtl/%,$(TOP_RTL_FROZEN))
 
 eco1-sources:
 	@$(STAGE) apply $(ECO1_SOURCES)/stamps/apply.stamp \
@@ -156,7 +156,7 @@ srad_top-eco1-timing: srad_top-eco1-finish
 	  for corner in SS FF; do \
 	    $(STAGE) eco1_timing_$${mode}_$$corner $(ECO1)/eco1_timing_$${mode}_$$corner.stamp \
 	      "$(ECO1)/eco1_timing/$${mode}_$$corner.hold.txt $(ECO1)/eco1_timing/$${mode}_$$corner.setup.txt" \
-	      "$(ECO1)/9_finish.stamp $(ECO1_INPUTS) constraints/srad_top.$${mode}.sdc $(TOP_FLOW)/eco1_timing.tcl" \
+	      "$(ECO1)/9_finish.stamp $(ECO1_INPUTS) $(SDC_TOP).$${mode}.sdc $(TOP_FLOW)/eco1_timing.tcl" \
 	      env FLOW_MODE=$$mode FLOW_CORNER=$$corner $(call eco1_pnr,$(TOP_FLOW)/eco1_timing.tcl) || exit 1; \
 	    grep -h '^eco1_timing: [a-z]* [A-Z]* ' $(ECO1)/logs/eco1_timing_$${mode}_$$corner.log; \
 	  done; \

@@ -67,7 +67,7 @@ handoff-sdc:
 	  for corner in $(HANDOFF_CORNERS); do \
 	    $(STAGE) sdc_$${mode}_$$corner $(HANDOFF_WORK)/sdc_$${mode}_$$corner.stamp \
 	      "$(HANDOFF)/srad_top/srad_top.$$mode.$$corner.sdc $(HANDOFF_WORK)/sdc/srad_top.$$mode.$$corner.slack.txt" \
-	      "$(HANDOFF_SESSION_INPUTS) constraints/srad_top.$$mode.sdc $(ITER)/views/srad_iter_$$corner.lib \
+	      "$(HANDOFF_SESSION_INPUTS) $(SDC_TOP).$$mode.sdc $(ITER)/views/srad_iter_$$corner.lib \
 	      flow/handoff/sdc.tcl" \
 	      env FLOW_MODE=$$mode FLOW_CORNER=$$corner $(call top_pnr,flow/handoff/sdc.tcl) || exit 1; \
 	  done; \

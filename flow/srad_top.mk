@@ -1,12 +1,18 @@
 # srad_top flow, included by the Makefile
 
 TOP_FLOW := flow/srad_top
-TOP_SDC := constraints/srad_top.func.sdc
-TOP_SHIFT_SDC := constraints/srad_top.shift.sdc
-TOP_SETTINGS := $(TOP_FLOW)/settings.tcl $(if $(PRODUCT),$(TOP_FLOW)/settings_$(PRODUCT).tcl)
+TOP_SDC := $(SDC_TOP).func.sdc
+TOP_SHIFT_SDC := $(SDC_TOP).shift.sdc
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl $(foreach name,$(PRODUCT_SETTINGS),$(TOP_FLOW)/settings_$(name).tcl)
 
-# Top sources: the partition stays a black box, read from its views
-TOP_RTL ?= rtl/srad_pkg.sv $(filter-out rtl/srad_pkg.sv rtl/srad_iter.sv,$(sort $(wildcard rtl/*.sv)))
+# Top sources: the partition stays a black box, read from its views. The
+# fast grade takes the copies with ECO 1's patches that TOP_SOURCES makes.
+TOP_RTL_FROZEN := rtl/srad_pkg.sv $(filter-out rtl/srad_pkg.sv rtl/srad_iter.sv,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(TOP_SOURCES),)
+TOP_RTL ?= $(TOP_RTL_FROZEN)
+else
+TOP_RTL ?= $(patsubst rtl/%,build/eco1/rtl/%,$(TOP_RTL_FROZEN))
+endif
 TOP_KEEP ?=
 
 # Partition views; set TOP_PARTITION_TARGET empty to use views made elsewhere
@@ -32,7 +38,7 @@ top_pnr = env SRAD_ITER_LEF=$(TOP_PARTITION_LEF) SRAD_ITER_LIB=$(TOP_PARTITION_L
 
 .PHONY: $(TOP_TARGETS) clean-srad_top
 
-srad_top-synth: $(TOP_PARTITION_TARGET)
+srad_top-synth: $(TOP_PARTITION_TARGET) $(TOP_SOURCES)
 	@$(STAGE) 1_synth $(TOP)/1_synth.stamp "$(TOP)/synth/srad_top.v" \
 	  "$(COMMON_INPUTS) $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB)" \
 	  env SYNTH_EXTRA_LIBS="$(TOP_PARTITION_LIB)" \

@@ -20,7 +20,11 @@ IR_POWER_FACTOR = 1.25
 UTILIZATION_TARGET_PCT = 54.0
 LEVEL_OFFSET_MAX_PS = 30.0
 SLVT_MAX_PCT = 35.0
+SLVT_PARTITION_MAX_PCT = 38.0
 PARTITIONS = ["u_iter0", "u_iter1", "u_iter2", "u_iter3"]
+# Partition constraints of a product that has its own; the others share
+# release 1.0's
+PARTITION_SDC = {"x2_fast": "constraints/srad_iter_x2_fast"}
 FLAT_RUNS = [f"{mode}_{corner}" for mode in ("func", "shift") for corner in ("SS", "TT", "FF")]
 
 failures = []
@@ -169,10 +173,10 @@ def check_latency(flat_dir):
                 f"(at most {LEVEL_OFFSET_MAX_PS:.0f})")
 
 
-def check_boundary(boundary_dir):
+def check_boundary(boundary_dir, sdc_name):
     for run in FLAT_RUNS:
         mode = run.split("_")[0]
-        sdc = f"constraints/srad_iter.{mode}.sdc"
+        sdc = f"{sdc_name}.{mode}.sdc"
         try:
             rows, worst, under = boundary.compare(os.path.join(boundary_dir, f"flat_{run}.txt"),
                                                   os.path.join(boundary_dir, f"views_{run}.txt"), sdc)
@@ -229,16 +233,22 @@ def check_slvt(iter_netlist, top_netlist):
     slvt = len(PARTITIONS) * inner["SL"] + outer["SL"]
     total = sum(len(PARTITIONS) * inner[kind] + outer[kind] for kind in inner)
     share = 100.0 * slvt / total
+    partition_share = 100.0 * inner["SL"] / sum(inner.values())
     verdict("slvt", share <= SLVT_MAX_PCT,
             f"{slvt} of {total} cells in the block ({share:.1f} %, at most {SLVT_MAX_PCT:.0f} %), "
-            f"{100.0 * inner['SL'] / sum(inner.values()):.1f} % in a partition, "
+            f"{partition_share:.1f} % in a partition, "
             f"{100.0 * outer['SL'] / sum(outer.values()):.1f} % in the top")
+    # Each partition stays under its own share, so that the block's share
+    # holds with the top near 2 % (the specification's section "Fast grade")
+    verdict("slvt_partition", partition_share <= SLVT_PARTITION_MAX_PCT,
+            f"{inner['SL']} of {sum(inner.values())} cells of a partition ({partition_share:.1f} %, at most "
+            f"{SLVT_PARTITION_MAX_PCT:.0f} %)")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--product", default=os.environ.get("FLOW_PRODUCT", ""),
-                        help="x2 for the two-lane derivative, empty for release 1.0; sets every default below")
+                        help="x2 for the two-lane derivative, x2_fast for its fast grade, empty for release 1.0; sets every default below")
     parser.add_argument("--top-level",
                         help="the top's level, srad_top of the product by default, or an ECO'd top such as "
                              "srad_top_eco1, which keeps its product's partition and limits")
@@ -282,7 +292,7 @@ def main():
             check_utilization(iter_report, options.iter_report)
     check_flat(options.flat)
     check_latency(options.flat)
-    check_boundary(options.boundary)
+    check_boundary(options.boundary, PARTITION_SDC.get(options.product, "constraints/srad_iter"))
     show_port_registers(options.flat)
     if not options.timing_only:
         check_slvt(options.iter_netlist, options.top_netlist)

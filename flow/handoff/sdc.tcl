@@ -9,7 +9,7 @@ foreach hooks {FLOW_HOOKS TOP_HOOKS} {
   }
 }
 set flow_mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
-set mode_sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "constraints/$design.$flow_mode.sdc"}]
+set mode_sdc [expr {[info exists ::env(HANDOFF_SDC)] ? $::env(HANDOFF_SDC) : "[dict get $sdc_modes $flow_mode]"}]
 set handoff_dir build/handoff$product_suffix/srad_top
 set work_dir build/handoff_work$product_suffix/sdc
 file mkdir $handoff_dir $work_dir

@@ -38,7 +38,7 @@ if {$flow_view eq "flat"} {
 # picks is named, which the run through the views writes down.
 source flow/common/sdc.tcl
 set ::clock_tree_built 1
-set sdc constraints/$design.$flow_mode.sdc
+set sdc [dict get $sdc_modes $flow_mode]
 set reference_file $boundary_dir/reference_${flow_mode}_$flow_corner.txt
 if {$flow_view eq "flat"} {
   set fh [open $reference_file]

@@ -22,7 +22,7 @@ read_spef $build_dir/final.spef
 # Read the mode's sign-off constraints against the built trees
 source flow/common/sdc.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$design.$flow_mode.sdc
+read_sdc [dict get $sdc_modes $flow_mode]
 set_propagated_clock [all_clocks]
 
 # Report the paths through the new gates, the worst from each start point

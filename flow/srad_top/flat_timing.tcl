@@ -33,7 +33,7 @@ set ::clock_tree_built 1
 set fh [open $build_dir/boundary/reference_${flow_mode}_$flow_corner.txt]
 set references [string trim [read $fh]]
 close $fh
-read_sdc [referenced_sdc constraints/$design.$flow_mode.sdc $flat_dir/${flow_mode}_$flow_corner.sdc $references]
+read_sdc [referenced_sdc [dict get $sdc_modes $flow_mode] $flat_dir/${flow_mode}_$flow_corner.sdc $references]
 set_propagated_clock [all_clocks]
 
 # Report the worst paths, those that cross a partition's edge too

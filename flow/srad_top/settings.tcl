@@ -7,7 +7,10 @@ set product [expr {[info exists ::env(FLOW_PRODUCT)] ? $::env(FLOW_PRODUCT) : ""
 set product_suffix [expr {$product eq "" ? "" : "_$product"}]
 set build_dir build/srad_top$product_suffix
 set partition_dir build/srad_iter$product_suffix
-set sdc_func constraints/srad_top.func.sdc
+# Sign-off constraints by mode; a product with constraints of its own sets
+# them in its settings
+set sdc_modes [dict create func constraints/srad_top.func.sdc shift constraints/srad_top.shift.sdc]
+set sdc_func [dict get $sdc_modes func]
 set netlist $build_dir/synth/srad_top.v
 
 # Partition abstract and its timing views, one a corner
