@@ -49,6 +49,24 @@ foreach corner {slow fast} {
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $report_dir/final_setup.txt
 report_checks -path_delay min -group_path_count 20 > $report_dir/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.txt
+
+# Paths from the reset and stream inputs into the inferred clock gates'
+# enables, whose clock pins stand ahead of their registers, so that these
+# paths get less of the cycle than the input budget leaves
+set gate_enables [get_pins -quiet [lmap gate [get_cells -quiet -filter "ref_name =~ ICG*" *] \
+  {format %s/ENA [get_full_name $gate]}]]
+report_checks -from [get_ports {rst_n s_axis_tvalid}] -to $gate_enables -path_delay max -group_path_count 10 \
+  -format full_clock_expanded -digits 1 > $report_dir/final_gate_enables.txt
+foreach port {rst_n s_axis_tvalid} {
+  set paths [find_timing_paths -from [get_ports $port] -to $gate_enables -path_delay max -corner slow]
+  if {[llength $paths] == 0} {
+    puts "finish: $port reaches none of [llength $gate_enables] clock gate enables"
+  } else {
+    set path [lindex $paths 0]
+    puts [format "finish: %s into clock gate enable %s, slow setup slack %.1f ps" $port \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+}
 report_clock_skew > $report_dir/final_skew.txt
 report_clock_latency -include_internal_latency >> $report_dir/final_skew.txt
 foreach corner {slow fast} {

@@ -75,6 +75,61 @@ define_pdn_grid -name srams -macro -cells $sram_master -voltage_domains Core
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# Take out the mesh straps that the notch narrowed
+# Where a mesh strap would cross the edge of the beamformer's quadrant, the
+# grid generator lays a narrower piece of it beside the edge, which then
+# stands closer to the notch than wide metal may. Such a piece goes, with the
+# vias on it; the full straps around it feed the grid. The partition of the
+# fast grade, 0.27 um taller than the derivative's, moved the mesh so far up
+# that one VDD_AO strap on M8 met the notch's south edge.
+set mesh_dbu [expr {round($mesh_width * $dbu)}]
+set narrowed 0
+foreach net $rail_nets {
+  foreach swire [[$block findNet $net] getSWires] {
+    set pieces {}
+    set vias {}
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        lappend vias $shape
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni {M8 M9}} {
+        continue
+      }
+      set width [expr {$layer eq "M8" ? [$shape getDY] : [$shape getDX]}]
+      if {$width < $mesh_dbu} {
+        lappend pieces $shape
+      }
+    }
+    foreach via $vias {
+      set tech_via [$via getTechVia]
+      if {$tech_via eq "NULL"} {
+        set tech_via [$via getBlockVia]
+      }
+      set layers [list [[$tech_via getBottomLayer] getName] [[$tech_via getTopLayer] getName]]
+      lassign [$via getViaXY] x y
+      foreach piece $pieces {
+        if {[[$piece getTechLayer] getName] in $layers && $x >= [$piece xMin] && $x <= [$piece xMax] \
+            && $y >= [$piece yMin] && $y <= [$piece yMax]} {
+          odb::dbSBox_destroy $via
+          break
+        }
+      }
+    }
+    foreach piece $pieces {
+      puts [format "pdn: narrowed %s strap of %s at (%.3f %.3f) - (%.3f %.3f) taken out" \
+        [[$piece getTechLayer] getName] $net [expr {[$piece xMin] / double($dbu)}] \
+        [expr {[$piece yMin] / double($dbu)}] [expr {[$piece xMax] / double($dbu)}] \
+        [expr {[$piece yMax] / double($dbu)}]]
+      odb::dbSBox_destroy $piece
+      incr narrowed
+    }
+  }
+}
+puts "pdn: $narrowed narrowed mesh straps taken out"
+
 foreach net $rail_nets {
   check_power_grid -net $net
 }
