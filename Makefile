@@ -28,8 +28,10 @@ ECO :=
 TOP_SOURCES := eco1-sources
 CHECK_RTL_DIR := build/eco1/rtl
 export CHECK_RTL_DIR
+# CI runs the bench once, on the top; the partition's bench is the same
+# run, judged at u_iter0
 CI_FUNCTION_CHECKS ?= lock,design,bench
-CI_ITER_FUNCTION_CHECKS ?= lock,design,bench
+CI_ITER_FUNCTION_CHECKS ?= lock,design
 else
 $(error PRODUCT must be empty (release 1.0), x2 or x2_fast)
 endif
@@ -291,6 +293,7 @@ kit-views:
 	done
 
 ci-function ci-eco1 srad_iter-early srad_top-early: kit-views
+ci-function: $(TOP_SOURCES)
 
 # Whole sign-off: every level rebuilt to GDS, the command run on the
 # partition and then the top, the project's own checks and the level check;
