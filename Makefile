@@ -28,10 +28,12 @@ ECO :=
 TOP_SOURCES := eco1-sources
 CHECK_RTL_DIR := build/eco1/rtl
 export CHECK_RTL_DIR
-# CI runs the bench once, on the top; the partition's bench is the same
-# run, judged at u_iter0
+# CI runs the bench once, on the top (the partition's bench is the same
+# run, judged at u_iter0), and the partition through placement with its
+# own checks and equivalence; the release run builds and signs off the rest
 CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_ITER_FUNCTION_CHECKS ?= lock,design
+CI_LAYOUT_TARGETS := ci-flow
 else
 $(error PRODUCT must be empty (release 1.0), x2 or x2_fast)
 endif
@@ -250,6 +252,10 @@ ci-eco1: eco1-sources
 # CI: function checks, the partition through placement with its own checks
 # and equivalence, early sign-off of both levels, and the top's floorplan check
 CI_TARGETS += srad_top-early srad_top-check
+# A product may run fewer of them in CI
+ifneq ($(CI_LAYOUT_TARGETS),)
+CI_TARGETS := $(CI_LAYOUT_TARGETS)
+endif
 
 .PHONY: ci ci-function ci-eco1 signoff
 ci: ci-function $(CI_TARGETS)
@@ -269,9 +275,9 @@ ci-eco1: ci-x2
 	$(MAKE) PRODUCT=x2 $*
 
 # The fast grade: any target with -x2_fast appended, such as signoff-x2_fast
-# or handoff-x2_fast, runs with PRODUCT=x2_fast. CI runs its lock, design
-# and bench checks and its partition through placement after the
-# derivative's.
+# or handoff-x2_fast, runs with PRODUCT=x2_fast. CI runs its lock and
+# design checks, the top's bench, and its partition through placement with
+# its own checks and equivalence, after the derivative's.
 .PHONY: ci-x2_fast
 ci: ci-x2_fast
 ci-x2_fast: ci-x2
