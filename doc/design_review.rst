@@ -321,3 +321,99 @@ built design's RTL, constraints, run records and testbench.
        (``make handoff-eco1``) of both ECO'd tops; the base products' final
        DEF, netlist and GDS checksums in the run record of ECO 1 (release
        runs E06 and E07)
+
+Fast grade
+----------
+
+The plan for the fast grade, the two-lane derivative at 1.1 GHz, was reviewed
+against the requirements, the derivative's measured figures, its constraints,
+run records and flow settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - FR-1
+     - medium
+     - The plan put the projected -17 ps flat shortfall on the partition
+       link at the elbow. The derivative's paths through partition pins had
+       +238.0 ps flat (about +147 ps at 0.909 ns). The flat worst path
+       (+73.9 ps) lies inside one level, 9.6 ps worse than the top's own
+       figure and 26.6 ps worse than the partition's, so a partition closed
+       only to its projected +9 ps would still fail flat timing.
+     - The flat worst path was read first in the derivative's flat
+       functional report at SS: it lies in the top's statistics unit
+       (``u_stats.square3[3][0]`` to ``u_stats.square_sum4[24]``), with the
+       launch register's clock 56.6 ps later than the capture register's.
+       Each level is closed to its offset from flat with margin; the link is
+       no risk.
+     - the level check's flat timing at SS of the fast grade (run record of
+       the fast grade, trial and F-T02)
+   * - FR-2
+     - medium
+     - The top's worst paths after the tree were taken to run from
+       ``rst_n`` and ``s_axis_tvalid`` into the inferred clock gates'
+       enables, whose clock pins stand about 240 ps ahead of the registers,
+       so +83.5 ps would become about -7.5 ps at 0.909 ns, a clock offset
+       that SLVT and sizing cannot recover.
+     - The trial timed those paths on the derivative's final top and on the
+       fast grade's: ``rst_n`` reaches no clock gate enable (the reset is
+       registered in the top before it fans out), and ``s_axis_tvalid``
+       reaches one with +160.8 ps at 1.0 GHz and +89.4 ps at 0.909 ns in the
+       flow's timing, its gate's clock pin (304.5 ps) 87.7 ps ahead of the
+       register that the budget counts from. Neither cloning the gates nor
+       leaving those registers ungated was needed, so the gates stay, which
+       draws the least power.
+     - the top's slack at SS in the functional mode (sign-off ``slack`` of
+       ``srad_top_x2_fast``); the flow's report of the paths into the gate
+       enables (``reports/final_gate_enables.txt``, run F-T02)
+   * - FR-3
+     - high
+     - The top's 2.2% ``VDD_SRAD`` share allows about 41.9 mW a partition
+       against 36.6 mW at 1.0 GHz, so logic power can grow about 21%. The
+       flow's drop estimate reads about 10% above sign-off and took the
+       1.0 GHz partition power from the settings, so a 2.1% trigger would
+       have fired on the wrong power. Wider ``VDD_SRAD`` straps are not
+       legal at the 10 um period, and the 12 um trial lost ``VDD_AO``.
+     - The estimate takes the fast partition's own measured power (39.5 mW
+       on the workload at 0.909 ns) and the grid would be strengthened above
+       about 2.3% (``VDD_SRAD`` straps at 2.0 um with ``VSS`` at 1.0 um, or
+       a fourth ``VDD_SRAD`` bump over each partition). The estimate read
+       2.27%, so the grid stays the derivative's.
+     - the flow's drop estimate at placement (run F-T03); sign-off ``ir`` of
+       both fast levels and the level check's drop sum (run F-S01)
+   * - FR-4
+     - medium
+     - The plan took SLVT as about 15% faster and all of the 40 ps from
+       swaps. At the measured 330 swaps a picosecond, 40 ps would take a
+       partition near 49% SLVT, and the block passes 35% once a partition
+       passes about 39.7%.
+     - Each partition stays at or below 38% SLVT, the block at or below
+       35%; the gain comes first from synthesis at 0.909 ns and sizing. The
+       trade was measured on the derivative's routed partition before the
+       first full run: 329 threshold swaps took its worst path from +3.1 to
+       +33.7 ps at 0.909 ns, where that path was SLVT throughout. The fast
+       grade's partition came out of synthesis and layout at 13.8% SLVT,
+       with threshold swaps barred in the layout's repair.
+     - the level check's block and partition SLVT shares (``levels slvt``,
+       ``levels slvt_partition``, which ``make levels-bad`` shows failing on
+       a spoiled netlist); the trial ``make srad_iter-slvt-trade-x2_fast``
+   * - FR-5
+     - medium
+     - A fast configuration that includes the derivative's limits gets
+       ``clk`` at 1.0 ns in the functional mode (the first match binds, and
+       includes cannot override), and a build on the derivative's
+       constraints would sign off at 1.0 GHz. The crossing bounds are
+       stated as one functional period, and the partition's link split of
+       370/230 ps is taken from 970 ps, not the 879 ps left at 0.909 ns.
+     - Own locked limits for both fast levels, included by name; the fast
+       grade's own constraints by mode, with every bound and split that
+       came from the period derived again (specification, section "Fast
+       grade", "Constraints at 0.909 ns").
+     - ``signoff lock``; sign-off ``sdc``, ``clocks`` and ``slack`` of both
+       fast levels (run F-S01)

@@ -976,6 +976,83 @@ plans for the product stay as they are. In ``build/handoff_eco1`` and
 LEF, Liberty views and hand-off SDC are those of the ECO'd top. The partition's
 files, the UPF and the bump list are the base product's, unchanged.
 
+Fast grade
+----------
+
+Release 1.3 adds the fast grade: the two-lane part of release 1.2 (ECO 1
+included, so ``CAPS`` reads 0x0012) implemented again for ``clk`` at
+1.1 GHz (0.909 ns), which gives 2.2 Gvoxels a second. You build it with
+``make srad_iter-x2_fast srad_top-x2_fast`` and get its views with ``make
+handoff-x2_fast`` in ``build/handoff_x2_fast/``, named as above. Its RTL,
+ports, pin rules, modes, supplies, power intent and register map are the
+derivative's. ``CAPS`` reads 0x0012 on both grades, so your SoC tells a fast
+part from a derivative only by the clock setting that it gives the engine.
+Clocking a derivative part at 1.1 GHz is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fast grade (release 1.3)
+     - derivative (releases 1.1 and 1.2)
+   * - ``clk`` in the functional mode
+     - 0.909 ns, 30 ps setup and 8 ps hold uncertainty
+     - 1.000 ns, the same uncertainties
+   * - ``clk`` in shift, ``ring_clk``
+     - 10 ns; 10 ns with 300 ps
+     - the same
+   * - stream port budgets
+     - 0.45 ns in, 0.50 ns out, so the block keeps 0.459 ns of the input
+       cycle and 0.409 ns of the output cycle
+     - 0.45 ns in, 0.50 ns out (0.55 and 0.50 ns kept)
+   * - ``pm_*`` and crossing bounds
+     - 0.909 ns, one functional period
+     - 1.0 ns
+   * - side ``S`` of the L, bounding square
+     - 352.08 um, 123,960 um\ :sup:`2`
+     - the same
+   * - partition, lower-left corners
+     - 99.198 x 167.400 um; ``u_iter0`` (1.098, 180.360) R180, ``u_iter1``
+       (6.480, 1.080), ``u_iter2`` (117.600, 1.080), ``u_iter3``
+       (228.672, 1.080)
+     - 99.090 x 167.130 um; ``u_iter0`` (1.110, 180.090) R180, ``u_iter1``
+       (6.480, 1.080), ``u_iter2`` (117.456, 1.080), ``u_iter3``
+       (228.432, 1.080)
+   * - staging SRAMs
+     - input (101.376, 307.920) MY and (157.160, 307.920); output
+       (333.200, 88.560) and (333.200, 45.504)
+     - input (101.280, 307.920) MY and (157.160, 307.920); output the same
+   * - ``s_axis`` pins, north edge of the north leg
+     - x = 102.35 to 126.35
+     - x = 102.25 to 172.94
+   * - ``m_axis`` pins, east edge of the south leg
+     - y = 55.57 to 143.92
+     - y = 56.65 to 157.07
+   * - clock, reset and scan pins, west edge
+     - y = 168.49 to 180.30
+     - y = 168.30 to 180.01
+   * - ring and power handshake pins, west edge
+     - y = 67.86 to 70.00
+     - the same
+   * - bumps (``power/srad_top_x2_fast.bumps.csv``)
+     - 33: 17 ``VSS``, 12 ``VDD_SRAD`` (three over each partition), 4
+       ``VDD_AO``; array phase 35.97 um in x, 24.42 um in y
+     - 33, the same nets; phase 35.80 um, 24.15 um
+   * - views
+     - Liberty at SS, TT and FF from the fast constraints; hand-off SDC of
+       both modes at each corner with ``clk`` at 0.909 ns
+     - from the derivative's constraints
+
+The bump array moves with the partition, 0.27 um taller, so your package's
+bump map for the fast grade is ``power/srad_top_x2_fast.bumps.csv``, not the
+derivative's. On the sustained workload the fast
+grade draws 169.7 mW (TT), 39.5 mW in each partition, and sustains 1.96
+voxels a cycle with at most 22 stall cycles a plane, 2.16 Gvoxels a second
+at 1.1 GHz. Its static drop at workload power is 0.104% in the partition and
+2.049% in the top on ``VDD_SRAD``, under the same 0.2% and 2.2% budgets as
+the derivative's, with the same grid, so your package must hold the same
+supply quality at the bumps.
+
 Known limits
 ------------
 

@@ -2755,3 +2755,212 @@ You append ``-x2`` to a target for the two-lane product
 With ``ECO=`` on the command line (``make signoff ECO=``) the build leaves
 ECO 1 out and builds and signs off releases 1.0 and 1.1 exactly as they were
 released, with their hand-off in ``build/handoff`` and ``build/handoff_x2``.
+
+Fast grade
+==========
+
+The fast grade is the two-lane derivative with ECO 1 clocked at 1.1 GHz
+(0.909 ns), so that two lanes give 2.2 Gvoxels a second. It is a new
+implementation of the same RTL: the frozen RTL at ``LANES`` = 2 with ECO 1's
+patches applied to a copy, synthesised whole, so ``CAPS`` reads 0x0012 from
+the netlist, as on the derivative's ECO'd top. The RTL does not change, and
+the grade has no database ECO. Releases 1.0, 1.1 and 1.2 build from the same
+checkout as they were released. Every name, port, clock, mode, supply and
+target is the derivative's except the functional period of ``clk``.
+
+Building it
+-----------
+
+You select the fast grade with ``PRODUCT=x2_fast`` on the make command line,
+or with a target name that ends in ``-x2_fast`` (``make signoff-x2_fast``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivative (releases 1.1 and 1.2)
+     - fast grade (release 1.3)
+   * - build folders
+     - ``build/srad_iter_x2``, ``build/srad_top_x2``, ``build/srad_top_x2_eco1``
+     - ``build/srad_iter_x2_fast``, ``build/srad_top_x2_fast``
+   * - top's RTL
+     - ``rtl/``, and ECO 1 on the routed top
+     - the copies with ECO 1's patches in ``build/eco1/rtl`` (``eco/apply.sh``)
+   * - bench
+     - ``tb/srad_tb.sv``, and its ECO 1 copy for the ECO'd top
+     - the ECO 1 copy, which reads ``CAPS``
+   * - constraints
+     - ``constraints/srad_iter.*.sdc``, ``constraints/srad_top.*.sdc``
+     - ``constraints/srad_iter_x2_fast.*.sdc``,
+       ``constraints/srad_top_x2_fast.*.sdc``
+   * - design descriptions
+     - ``designs/srad_iter_x2.json``, ``designs/srad_top_x2_eco1.json``
+     - ``designs/srad_iter_x2_fast.json``, ``designs/srad_top_x2_fast.json``
+   * - sign-off configurations
+     - ``signoff/srad_iter_x2.toml``, ``signoff/srad_top_x2.toml``,
+       ``signoff/srad_top_x2_eco1.toml``
+     - ``signoff/srad_iter_x2_fast.toml``, ``signoff/srad_top_x2_fast.toml``,
+       each with the locked limits of its own name
+   * - flow settings
+     - ``flow/*/settings.tcl``, then ``settings_x2.tcl``
+     - the same, then ``settings_x2_fast.tcl``
+   * - bump list, power sources
+     - ``power/srad_top_x2.bumps.csv``, ``signoff/srad_top_x2.power.toml``
+     - ``power/srad_top_x2_fast.bumps.csv``,
+       ``signoff/srad_top_x2_fast.power.toml``
+
+Constraints at 0.909 ns
+-----------------------
+
+The functional constraints are the derivative's with ``clk`` at 909 ps and
+every bound and split that came from the period derived again. Shift keeps
+its 10 ns cycle, the ring clock its 10 ns, and the port budgets that the
+specification gives in ns stay as they are, so the block keeps 0.459 ns of
+the cycle on the input stream and 0.409 ns on the output stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - rule
+     - at 1.000 ns
+     - at 0.909 ns
+   * - partition link, port register to port
+     - the period less the 30 ps uncertainty, less the channel's 230 ps for
+       the clamp, the wire across at most 12 um and the skew between two
+       partitions' trees, which do not scale with the period; half of the
+       rest to each partition
+     - 370 ps (of 970)
+     - 324 ps (of 879)
+   * - partition link, the other side as seen from a partition
+     - the period less the uncertainty, less the partition's own share
+     - 600 ps
+     - 555 ps
+   * - partition reset and scan inputs, functional mode
+     - half the cycle
+     - 500 ps
+     - 454 ps
+   * - top's scan ports, functional mode
+     - a quarter of the cycle
+     - 250 ps
+     - 227 ps
+   * - ``pm_pwr_req``, ``pm_rail_good`` to their first stage, ``pm_rail_en``
+       and ``pm_pwr_ack`` out
+     - one functional period, no hold check
+     - 1,000 ps
+     - 909 ps
+   * - crossings between ``clk`` and ``ring_clk``, both modes
+     - one functional period, no hold check
+     - 1,000 ps
+     - 909 ps
+   * - stream ports in and out, top's ``rst_n``
+     - as the specification gives them in ns
+     - 450 ps in, 500 ps out, 450 ps
+     - the same
+   * - ring ports, ring scan chain
+     - as the specification gives them in ns, on ``ring_clk``
+     - 4,000 ps, 2,500 ps
+     - the same
+
+The minimum budgets (30 ps on the link inputs, 50 ps on the partition's
+reset, none on scan) come from flat timing at FF and do not depend on the
+period. The partition's configuration states the same budgets under
+``[[timing.port]]``, and each fast configuration includes the locked limits
+of its own name, which hold ``clk`` at 0.909 ns in the functional mode, so a
+fast level built on the derivative's constraints fails sign-off.
+
+Outline
+-------
+
+The partition's core is sized by the derivative's rules: 54% of the fast
+grade's own scan netlist (4,673.5 um\ :sup:`2` of cells with flip-flops at
+their scan twins' size, 4,213.4 um\ :sup:`2` of macros) at the aspect ratio
+of 1.69, which the L's binding sums chose for the derivative, with the L's
+channels of 12 um at most. The core is 91.35 M5 strap pitches wide, clear of
+the half pitch that laid a second set of straps in the derivative's run
+D-I01.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fast grade
+     - derivative
+   * - partition die (``W`` x ``H``)
+     - 99.198 x 167.400 um (16,606 um\ :sup:`2`)
+     - 99.090 x 167.130 um (16,561 um\ :sup:`2`)
+   * - partition core
+     - 98.658 x 166.860 um
+     - 98.550 x 166.590 um
+   * - west leg, south leg, inner strip, gap over the south leg
+     - 348.84, 350.91, 320.56 and 352.08 um
+     - 348.30, 350.59, 320.34 and 351.54 um
+   * - side ``S`` (a multiple of 1.08 um), legs
+     - 352.08 um, 176.04 um
+     - the same
+   * - bounding square
+     - 123,960 um\ :sup:`2`
+     - the same
+   * - channels
+     - 11.88, 11.92 and 11.87 um
+     - 11.88, 11.89 and 11.89 um
+
+The gap over the south leg now sets ``S`` exactly, so the side is the
+derivative's. The fast grade's sign-off holds the partition's die to at most
+16,606 um\ :sup:`2` and the top's bounding square to at most
+123,961 um\ :sup:`2`.
+
+Bumps and supply
+----------------
+
+The bump array follows the derivative's rules (phased on the output strip
+alone, a row over the west channel, at least three ``VDD_SRAD`` bumps over
+every partition). Its phase moves with the partition, to 35.97 um in x and
+24.42 um in y, and it again gives 33 bumps: 17 ``VSS``, 12 ``VDD_SRAD``
+(three over each partition) and 4 ``VDD_AO``.
+
+The mesh moves up with the bump rows. One ``VDD_AO`` strap on M8 then
+crosses the south edge of the beamformer's quadrant, where the grid
+generator left a narrowed piece of it closer to the quadrant than wide metal
+may stand. The grid stage takes such pieces out, with their vias, for every
+product (none in releases 1.0 and 1.1).
+
+A partition draws 39.5 mW on the workload at 0.909 ns (against 36.6 mW at
+1.0 GHz), of which the SRAMs keep their fixed 11.5 mW. The flow's drop
+estimate at placement takes that figure from the fast grade's settings. The
+grid would be strengthened if the estimate passed about 2.3% on
+``VDD_SRAD`` (about 2.1% at sign-off, since the estimate reads about 10%
+high): ``VDD_SRAD`` straps at 2.0 um with ``VSS`` at 1.0 um, keeping the
+deck's 1.0 um gaps, or a fourth ``VDD_SRAD`` bump over each partition. Wider
+straps at the same period are not legal. The estimate read 2.27%, so the
+fast grade keeps the derivative's grid, and sign-off measured 2.049% in the
+top and 0.104% in the partition, 2.153% of the 2.4% at workload power.
+
+SLVT and clock gates
+--------------------
+
+The block's SLVT share is at most 35% of all its cells (four partitions and
+the top), and each partition's at most 38%, which keeps the block under 35%
+with the top near 2%. The level check judges both. The layout's repair
+swaps no threshold; the cells that synthesis at 0.909 ns chose give 13.8% in
+a partition, 3.2% in the top and 12.5% in the block.
+
+The top's inferred clock gates stay as synthesis made them. ``rst_n`` is
+registered in the top before it fans out and reaches no gate's enable, and
+the worst path from ``s_axis_tvalid`` into an enable keeps +89.4 ps at
+0.909 ns in the flow's timing, so neither cloning those gates to their
+registers' leaf clusters nor leaving the registers ungated is needed.
+
+Sign-off
+--------
+
+Both fast levels pass the whole sign-off with every target of the
+specification at 0.909 ns: setup at SS with 5% OCV and 30 ps of
+uncertainty, hold at SS, TT and FF with 8 ps, the ring clock, both modes,
+the port budgets, the partition views against flat timing, the rate (two
+lanes, 22 stall cycles in the worst plane, 1.96 voxels a cycle, so
+2.16 Gvoxels a second at 1.1 GHz), utilization, channels, the L, pins and
+bumps, layers, SLVT, the drop split, cells, coverage and mutants, and the
+project's own checks (power-cycle simulation, scan shift, four-state reset
+and power intent), each registered as a planted fault. The run record of
+the fast grade gives the figures and the runs.
