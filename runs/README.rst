@@ -15,14 +15,15 @@ table cover the runs that decided something, failed ones included.
 The pictures in ``img/`` are those of the flow's picture stages
 (``build/srad_iter/routed.png`` and the like) from the runs I19 and T-H13,
 reduced to 8-bit colour and at most 1,000 pixels a side. Those named
-``*_x2_*`` are the derivative's, from runs D-I02 and D-T02.
+``*_x2_*`` are the derivative's, from runs D-I02 and D-T02, and those named
+``*_x2_fast_*`` the fast grade's, from runs F-I01 and F-T02.
 
 Table of runs
 -------------
 
 Partition runs are I01 to I19 and top runs carry a ``T-`` prefix. The
-two-lane derivative's runs carry a ``D-`` prefix, and the runs of ECO 1 an
-``E``. The source
+two-lane derivative's runs carry a ``D-`` prefix, the runs of ECO 1 an
+``E`` and those of the fast grade an ``F-``. The source
 column tells where the slack comes from: ``place`` is the flow's own timing
 after placement with an ideal clock, ``tree`` the flow's own after the clock
 tree, ``route`` the flow's own on its extraction of the routed layout,
@@ -793,6 +794,105 @@ views, so its figures are estimates too.
      - 0
      - 57.8%
      - 19,198 placed
+   * - F-TRADE
+     - iter x2
+     - fast grade's trial: the derivative's routed partition at 0.909 ns,
+       threshold swaps only (329 swaps, +30.6 ps)
+     - routed
+     - route
+     - +3.1 / +33.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - 59.0%
+     - 34,463 placed
+   * - F-I01
+     - iter fast
+     - fast grade: synthesis and layout at 0.909 ns, flow unchanged
+     - GDS
+     - route
+     - +68.4
+     - 0
+     - +10.0 FF
+     - 3
+     - 0
+     - 59%
+     - 34,455 placed
+   * - F-T01
+     - top fast
+     - fast grade's top on F-I01's views
+     - route
+     - route
+     - +69.4
+     - 0
+     - +15.4 FF
+     - \-
+     - 7
+     - S 352.08
+     - 19,501 placed
+   * - F-T02
+     - top fast
+     - notch-narrowed mesh pieces taken out in the grid stage
+     - GDS
+     - flat
+     - +65.5
+     - 0
+     - +10.0 FF
+     - \-
+     - 0
+     - 12.4% rows full
+     - 19,502 placed
+   * - F-T03
+     - top fast
+     - drop estimate at the fast partition's 39.5 mW, same layout as F-T02
+     - GDS
+     - route
+     - +69.4
+     - 0
+     - +15.4 FF
+     - \-
+     - 0
+     - 12.4% rows full
+     - 19,502 placed
+   * - F-S01
+     - iter fast
+     - sign-off with ``--record`` at commit a99a0c5: ``SIGNOFF PASS``
+     - GDS
+     - sign-off
+     - +75.3
+     - 0
+     - +9.7 FF
+     - \-
+     - 0
+     - 59.0%
+     - 34,455 placed
+   * - F-S01
+     - top fast
+     - sign-off with ``--record`` at commit a99a0c5: ``SIGNOFF PASS``, own
+       checks, level check and hand-off read-back pass
+     - GDS
+     - sign-off
+     - +74.1
+     - 0
+     - +12.7 FF
+     - \-
+     - 0
+     - 12.4% rows full
+     - 19,502 placed
+   * - F-R01
+     - both fast
+     - release run at commit 7cb0cfd, clean clone, ``--release``: both
+       levels ``SIGNOFF PASS``, record 19 of 19 and 21 of 21
+     - GDS
+     - sign-off
+     - +75.3 / +74.1
+     - 0
+     - +9.7 / +12.7 FF
+     - \-
+     - 0
+     - 59.0%
+     - 34,455 / 19,502 placed
 
 Notes on the columns:
 
@@ -837,6 +937,8 @@ Records
   T-H13)
 - `Two-lane derivative <derivative.rst>`_ (D-I01, D-I02, D-T01, D-T02)
 - `ECO 1, the capability register <eco1.rst>`_ (E01 to E07)
+- `Fast grade, the two-lane derivative at 1.1 GHz <fast_grade.rst>`_
+  (F-TRADE, F-I01, F-T01 to F-T03, F-S01, F-R01)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)
