@@ -59,6 +59,8 @@ ITER_FLOW := flow/srad_iter
 ITER_SDC := $(SDC_ITER).func.sdc
 ITER_SETTINGS := $(ITER_FLOW)/settings.tcl $(foreach name,$(PRODUCT_SETTINGS),$(ITER_FLOW)/settings_$(name).tcl)
 ITER_LAYOUT_INPUTS := $(COMMON_INPUTS) $(ITER_SETTINGS) $(ITER_SDC)
+# The fast grade's layouts carry spare cells, which placement lists
+ITER_SPARE_LISTS := $(if $(filter x2_fast,$(PRODUCT)),$(ITER)/spare_cells.txt $(ITER)/spare_clusters.txt)
 
 .PHONY: all ci-flow srad_iter srad_iter-synth srad_iter-floorplan srad_iter-scan srad_iter-pdn \
   srad_iter-place srad_iter-check srad_iter-equiv srad_iter-picture srad_iter-views \
@@ -85,7 +87,7 @@ srad_iter-synth:
 
 srad_iter-floorplan: srad_iter-synth
 	@$(STAGE) 2_floorplan $(ITER)/2_floorplan.stamp "$(ITER)/2_floorplan.odb $(ITER)/2_floorplan.def" \
-	  "$(ITER)/1_synth.stamp $(ITER_LAYOUT_INPUTS) $(ITER_FLOW)/floorplan.tcl" \
+	  "$(ITER)/1_synth.stamp $(ITER_LAYOUT_INPUTS) $(ITER_FLOW)/floorplan.tcl flow/common/spares.tcl" \
 	  $(call pnr_run,$(ITER_FLOW)/floorplan.tcl)
 
 srad_iter-scan: srad_iter-floorplan
@@ -99,8 +101,9 @@ srad_iter-pdn: srad_iter-scan
 	  $(call pnr_run,$(ITER_FLOW)/pdn.tcl)
 
 srad_iter-place: srad_iter-pdn
-	@$(STAGE) 5_place $(ITER)/5_place.stamp "$(ITER)/5_place.odb $(ITER)/5_place.def $(ITER)/5_place.v" \
-	  "$(ITER)/4_pdn.stamp $(ITER_LAYOUT_INPUTS) $(ITER_FLOW)/place.tcl $(ITER_FLOW)/scan_stitch.tcl" \
+	@$(STAGE) 5_place $(ITER)/5_place.stamp "$(ITER)/5_place.odb $(ITER)/5_place.def $(ITER)/5_place.v $(ITER_SPARE_LISTS)" \
+	  "$(ITER)/4_pdn.stamp $(ITER_LAYOUT_INPUTS) $(ITER_FLOW)/place.tcl $(ITER_FLOW)/scan_stitch.tcl \
+	  flow/common/spares.tcl $(ITER_FLOW)/spares.tcl" \
 	  $(call pnr_run,$(ITER_FLOW)/place.tcl)
 
 # Own checks of the placed partition, run every time

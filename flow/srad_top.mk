@@ -64,9 +64,12 @@ srad_top-pdn: srad_top-bumps srad_top-scan
 	  "$(TOP)/3_bumps.stamp $(TOP)/3_scan.stamp $(TOP_LAYOUT_INPUTS) $(TOP_FLOW)/pdn.tcl" \
 	  $(call top_pnr,$(TOP_FLOW)/pdn.tcl)
 
+TOP_SPARE_LISTS := $(if $(filter x2_fast,$(PRODUCT)),$(TOP)/spare_cells.txt $(TOP)/spare_clusters.txt)
+
 srad_top-place: srad_top-pdn
-	@$(STAGE) 5_place $(TOP)/5_place.stamp "$(TOP)/5_place.odb $(TOP)/5_place.def" \
-	  "$(TOP)/4_pdn.stamp $(TOP_LAYOUT_INPUTS) flow/common/sdc.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl" \
+	@$(STAGE) 5_place $(TOP)/5_place.stamp "$(TOP)/5_place.odb $(TOP)/5_place.def $(TOP_SPARE_LISTS)" \
+	  "$(TOP)/4_pdn.stamp $(TOP_LAYOUT_INPUTS) flow/common/sdc.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
+	  flow/common/spares.tcl $(TOP_FLOW)/spares.tcl" \
 	  $(call top_pnr,$(TOP_FLOW)/place.tcl)
 
 # Clock trees, routing, timing repair on the routed layout, fill

@@ -33,6 +33,17 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+# Count the spare cells in, as placed cells
+set spare_clusters 0
+set spare_area 0.0
+if {[info exists spare_kit]} {
+  source flow/common/spares.tcl
+  set kit_area [spare_kit_area $spare_kit]
+  set spare_clusters [expr {round($spare_share * $cell_area / $kit_area)}]
+  set spare_area [expr {$spare_clusters * $kit_area}]
+  puts [format "floorplan: %d spare clusters of %.3f um2, %.1f um2" $spare_clusters $kit_area $spare_area]
+}
+
 # Size the core for the target utilization, on the site and row grid
 foreach lib [$db getLibs] {
   set found [$lib findSite $site]
@@ -41,7 +52,7 @@ foreach lib [$db getLibs] {
     set row_height [expr {[$found getHeight] / double($dbu)}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_area [expr {($cell_area + $spare_area + $macro_area) / $target_utilization}]
 set height [expr {sqrt($core_area * $aspect_ratio)}]
 set width [expr {$core_area / $height}]
 set width [expr {round($width / $site_width) * $site_width}]
@@ -136,5 +147,9 @@ puts $fh [format "die %.3f %.3f" [expr {$right + $core_margin}] [expr {$top + $c
 puts $fh [format "core %.3f %.3f %.3f %.3f" $left $bottom $right $top]
 puts $fh [format "cell_area %.1f" $cell_area]
 puts $fh [format "macro_area %.1f" $macro_area]
+if {$spare_clusters} {
+  puts $fh [format "spare_clusters %d" $spare_clusters]
+  puts $fh [format "spare_area %.1f" $spare_area]
+}
 close $fh
 puts "floorplan: done"

@@ -19,6 +19,9 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -buffer_name scan_en_i
 
 # Place for timing, then stitch the chains by where the flip-flops landed
 global_placement -timing_driven -density $place_density
+if {[info exists spare_kit]} {
+  source flow/srad_iter/spares.tcl
+}
 source flow/srad_iter/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 

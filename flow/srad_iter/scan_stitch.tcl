@@ -104,13 +104,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $chain_file
 
-# Remove tie cells and buffers that drive nothing now
+# Remove tie cells and buffers that drive nothing now, spares aside
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![string match TIE* $name] && ![string match BUF* $name]} {
+    if {![string match TIE* $name] && ![string match BUF* $name] || [string match spare_* [$inst getName]]} {
       continue
     }
     set net [[$inst getFirstOutput] getNet]

@@ -168,6 +168,30 @@ foreach parity {0 1} {
 if {![llength $bumps]} {
   error "neither checkerboard gives the output strip a VDD_AO bump"
 }
+# Give each partition more VDD_SRAD bumps where its product asks
+# The VSS bumps over a partition nearest its centre change net, where its
+# drop is deepest; VSS keeps the bumps between the partitions.
+if {[info exists bump_partition_supply_extra]} {
+  foreach name $partitions {
+    lassign [dict get $boxes $name] xl yl xh yh
+    set centre_x [expr {($xl + $xh) / 2}]
+    set centre_y [expr {($yl + $yh) / 2}]
+    set ground {}
+    set index 0
+    foreach bump $bumps {
+      lassign $bump bump_name net x y
+      if {$net eq "VSS" && $x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+        lappend ground [list [expr {hypot($x - $centre_x, $y - $centre_y)}] $index]
+      }
+      incr index
+    }
+    foreach entry [lrange [lsort -real -index 0 $ground] 0 [expr {$bump_partition_supply_extra - 1}]] {
+      set index [lindex $entry 1]
+      lset bumps $index 1 VDD_SRAD
+      puts "bump [lindex $bumps $index 0] over $name changed from VSS to VDD_SRAD"
+    }
+  }
+}
 set counts [dict create]
 foreach net {VSS VDD_SRAD VDD_AO} {
   dict set counts $net [count_net $bumps $net]

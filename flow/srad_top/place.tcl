@@ -166,6 +166,9 @@ insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net scan_en -buffer_name scan_en_i
 global_placement -timing_driven -density $place_density
 write_db $build_dir/5_1_global.odb
 write_def $build_dir/5_1_global.def
+if {[info exists spare_kit]} {
+  source flow/srad_top/spares.tcl
+}
 source flow/srad_top/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 

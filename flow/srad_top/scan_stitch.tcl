@@ -188,13 +188,13 @@ dict for {clock chains} $scan_clock_chains {
 }
 close $chain_file
 
-# Remove tie cells and buffers that drive nothing now
+# Remove tie cells and buffers that drive nothing now, spares aside
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![string match TIE* $name] && ![string match BUF* $name]} {
+    if {![string match TIE* $name] && ![string match BUF* $name] || [string match spare_* [$inst getName]]} {
       continue
     }
     set net [[$inst getFirstOutput] getNet]

@@ -12,3 +12,28 @@ set sdc_func [dict get $sdc_modes func]
 # partition's sign-off measured it on the workload at 0.909 ns (the
 # derivative's 36.6 mW was at 1.0 GHz)
 set partition_power_mw 39.5
+
+# Spare cells
+# Clusters of one kit each, LVT, on the always-on supply, along the centre
+# line of every strip no farther apart than the spacing. The kit is laid on
+# rows no wider than the first width that fits, since the ring corridor's
+# rows are 4.9 um long.
+set spare_kit {
+  inv1 INVx1_ASAP7_75t_L inv2 INVx2_ASAP7_75t_L buf2 BUFx2_ASAP7_75t_L buf4 BUFx4_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L and2 AND2x2_ASAP7_75t_L or2 OR2x2_ASAP7_75t_L
+  xor2 XOR2x2_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L
+  hb1 HB1xp67_ASAP7_75t_L hb4 HB4xp67_ASAP7_75t_L
+  sdff SDFHx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L
+}
+set spare_spacing 22.0
+set spare_reach 1.0
+set spare_row_widths {4.3 2.4 1.5}
+
+
+# Bumps
+# With the spare cells the partition is wider and taller, the array's phase
+# moves, and the drop estimate of VDD_SRAD at placement read 2.377% with
+# three VDD_SRAD bumps a partition, over the fast grade's trigger of 2.3%.
+# Each partition takes a fourth VDD_SRAD bump from its VSS bumps, which
+# have room.
+set bump_partition_supply_extra 1
