@@ -11,7 +11,7 @@ HANDOFF_MODES := func shift
 # One tool run at a time on four threads
 HANDOFF_THREADS ?= 4
 HANDOFF_TARGETS := handoff handoff-collect handoff-views handoff-lef handoff-sdc handoff-manifest handoff-check \
-  handoff-bad
+  handoff-bad handoff-spares
 .PHONY: $(HANDOFF_TARGETS) help-handoff clean-handoff
 $(HANDOFF_TARGETS): FLOW_THREADS := $(HANDOFF_THREADS)
 
@@ -38,6 +38,18 @@ handoff-collect:
 	  "$(HANDOFF_LAYOUTS) $(HANDOFF_ITER_VIEWS) $(ITER_SETTINGS) $(TOP_SETTINGS) power/srad_top.upf \
 	  $(HANDOFF_BUMPS) flow/handoff/collect.sh" \
 	  bash flow/handoff/collect.sh
+
+# List the spare cells of each level that carries them, from the level's
+# final database as collected, for later changes by metal alone
+HANDOFF_SPARE_LEVELS := $(if $(ITER_SPARE_LISTS),srad_iter) $(if $(TOP_SPARE_LISTS),srad_top)
+
+handoff-spares: handoff-collect
+	@for level in $(HANDOFF_SPARE_LEVELS); do \
+	  $(STAGE) spares_$$level $(HANDOFF_WORK)/spares_$$level.stamp "$(HANDOFF)/$$level/$$level.spares.txt" \
+	    "$(HANDOFF_WORK)/collect.stamp flow/handoff/spares.tcl" \
+	    env SPARE_LEVEL=$$level SPARE_DB=$(HANDOFF)/$$level/final.odb SPARE_LIST=$(HANDOFF)/$$level/$$level.spares.txt \
+	    $(call top_pnr,flow/handoff/spares.tcl) || exit 1; \
+	done
 
 # Write the top's timing view at each corner, and its abstract at SS, from
 # the final layout, one corner a session
@@ -78,20 +90,28 @@ handoff-sdc:
 # $(1) is the folder of the top's hand-off, $(2) the folder of the reports.
 handoff_readback = env HANDOFF_DIR=$(1) HANDOFF_REPORT=$(2)/readback.txt HANDOFF_WORK=$(2) \
   openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/handoff/readback.tcl > $(2)/readback.log 2>&1
+# $(1) is the folder of one level's hand-off, $(3) the level
+handoff_spares_check = env SPARE_LEVEL=$(3) SPARE_DEF=$(1)/final.def SPARE_LIST=$(1)/$(3).spares.txt \
+  SPARE_PARTITION_LEF=$(HANDOFF)/srad_iter/srad_iter.lef HANDOFF_REPORT=$(2)/spares_$(3).txt \
+  $(call top_pnr,flow/handoff/spares_check.tcl) > $(2)/spares_$(3).log 2>&1
 handoff_sdc_check = env HANDOFF_DIR=$(1) HANDOFF_REPORT=$(2)/sdc_$(3)_$(4).txt FLOW_MODE=$(3) FLOW_CORNER=$(4) \
   $(call top_pnr,flow/handoff/sdc_check.tcl) > $(2)/sdc_$(3)_$(4).log 2>&1
 
-handoff-check: handoff-collect handoff-lef handoff-sdc
+handoff-check: handoff-collect handoff-lef handoff-sdc handoff-spares
 	@mkdir -p $(HANDOFF_WORK)/readback
 	@rm -f $(HANDOFF_WORK)/readback/*.txt
 	@status=0; \
 	$(call handoff_readback,$(HANDOFF)/srad_top,$(HANDOFF_WORK)/readback) || status=1; \
+	for level in $(HANDOFF_SPARE_LEVELS); do \
+	  $(call handoff_spares_check,$(HANDOFF)/$$level,$(HANDOFF_WORK)/readback,$$level) || status=1; \
+	done; \
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    $(call handoff_sdc_check,$(HANDOFF)/srad_top,$(HANDOFF_WORK)/readback,$${mode},$${corner}) || status=1; \
 	  done; \
 	done; \
-	cat $(HANDOFF_WORK)/readback/readback.txt $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	cat $(HANDOFF_WORK)/readback/readback.txt $(foreach level,$(HANDOFF_SPARE_LEVELS),$(HANDOFF_WORK)/readback/spares_$(level).txt) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(HANDOFF_WORK)/readback/sdc_$(mode)_$(corner).txt)) > $(HANDOFF)/checks.txt || status=1; \
 	cat $(HANDOFF)/checks.txt; \
 	if [ $$status != 0 ]; then echo "handoff: read-back FAILED, logs in $(HANDOFF_WORK)/readback"; fi; \
@@ -110,17 +130,22 @@ handoff: handoff-$(ECO)
 endif
 
 # The read-back on copies with a pin renamed in the abstract, a pin dropped
-# from a timing view and an input budget without its clock latency, each of
-# which it must reject
+# from a timing view, an input budget without its clock latency and, where
+# the top carries spares, a spare cell listed off its place, each of which
+# it must reject
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_BAD_CASES := lef-rename lib-drop sdc-budget $(if $(filter srad_top,$(HANDOFF_SPARE_LEVELS)),spares-move)
 
-handoff-bad: handoff-collect handoff-lef handoff-sdc
+handoff-bad: handoff-collect handoff-lef handoff-sdc handoff-spares
 	@status=0; \
-	for case in lef-rename lib-drop sdc-budget; do \
+	for case in $(HANDOFF_BAD_CASES); do \
 	  mkdir -p $(HANDOFF_BAD)/$$case/reports; \
 	  python3 flow/handoff/spoil.py $$case $(HANDOFF)/srad_top $(HANDOFF_BAD)/$$case/srad_top || exit 1; \
 	  if [ $$case = sdc-budget ]; then \
 	    $(call handoff_sdc_check,$(HANDOFF_BAD)/$$case/srad_top,$(HANDOFF_BAD)/$$case/reports,func,SS) \
+	      && status=1; \
+	  elif [ $$case = spares-move ]; then \
+	    $(call handoff_spares_check,$(HANDOFF_BAD)/$$case/srad_top,$(HANDOFF_BAD)/$$case/reports,srad_top) \
 	      && status=1; \
 	  else \
 	    $(call handoff_readback,$(HANDOFF_BAD)/$$case/srad_top,$(HANDOFF_BAD)/$$case/reports) && status=1; \

@@ -86,10 +86,11 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 # Outline of the fast grade: the core sized at 54% utilization of the
-# fast grade's own scan netlist (99.198 x 167.400 um die)
+# fast grade's own scan netlist with its spare cells (99.738 x 168.210 um
+# die)
 [[goal]]
 figure = "die_area_um2"
-max = 16606
+max = 16777
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -116,3 +117,11 @@ build = "python3 tests/faults/plant.py --product x2_fast scan-cut-iter"
 command = "make PRODUCT=x2_fast check-scan-shift-iter CHECK_THREADS=1"
 says = "scan_shift: FAIL chain 2: 0 wrong and"
 needs = ["build/srad_iter_x2_fast/final.v"]
+
+# A spare cell moved off its point into an SRAM's halo
+[[fault]]
+name = "spare_moved_iter"
+build = "python3 tests/faults/plant.py --product x2_fast spare-move-iter"
+command = "make PRODUCT=x2_fast check-floorplan-iter CHECK_THREADS=1"
+says = "check spare_keepouts: FAIL"
+needs = ["build/srad_iter_x2_fast/5_place.odb"]

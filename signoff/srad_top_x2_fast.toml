@@ -113,11 +113,12 @@ load_ff = 10
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 
-# Outline of the fast grade: the L's bounding box, side 352.08 um, which
-# the fast grade's partitions at 54% utilization and 12 um channels give
+# Outline of the fast grade: the L's bounding box, side 354.24 um, which
+# the fast grade's partitions with spare cells at 54% utilization and
+# 12 um channels give
 [[goal]]
 figure = "die_area_um2"
-max = 123961
+max = 125486
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -195,6 +196,14 @@ name = "boundary_hold_better"
 build = "python3 tests/faults/plant.py --product x2_fast boundary-hold"
 command = "make PRODUCT=x2_fast levels-timing"
 says = "levels boundary/func_FF: FAIL"
+
+# A spare cell moved off its point into a partition's halo
+[[fault]]
+name = "spare_moved_top"
+build = "python3 tests/faults/plant.py --product x2_fast spare-move-top"
+command = "make PRODUCT=x2_fast check-floorplan-top CHECK_THREADS=1"
+says = "check: FAIL  spare cells clear of every macro's halo"
+needs = ["build/srad_top_x2_fast/5_place.def", "build/srad_iter_x2_fast/views/srad_iter.lef"]
 
 # CAPS with its two fields swapped reads 0x0021 at two lanes
 [[fault]]

@@ -21,7 +21,7 @@ CHECK_INPUTS := $(CHECK_CELLS) $(CHECK_TOP_FROM_DB)
 CHECK_TARGETS := checks check-upf check-power-cycle check-power-cycle-rtl check-scan-shift \
   check-scan-shift-iter check-scan-shift-top check-reset-x check-reset-x-rtl \
   check-reset-x-netlist checks-bad check-upf-bad check-power-cycle-bad check-scan-shift-bad \
-  check-reset-x-bad
+  check-reset-x-bad check-floorplan-iter check-floorplan-top spares-bad spare-plant
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS) $(CHECK_DIR)/srad_top/5_place.v: FLOW_THREADS := $(CHECK_THREADS)
 
@@ -100,3 +100,63 @@ check-reset-x-bad: $(CHECK_INPUTS)
 	@! bash tests/reset_x/run.sh netlist-fault
 
 checks-bad: check-upf-bad check-power-cycle-bad check-scan-shift-bad check-reset-x-bad
+
+# Own floorplan checks of each level's placed layout as it stands, without
+# remaking it, as a fault planted in a copy of the build needs
+FLOORPLAN_CHECKS := $(CHECK_DIR)/floorplan
+
+check-floorplan-iter:
+	@mkdir -p $(FLOORPLAN_CHECKS)
+	@env CHECK_REPORTS=$(FLOORPLAN_CHECKS) $(call pnr_run,flow/check/partition.tcl) \
+	  > $(FLOORPLAN_CHECKS)/srad_iter.log 2>&1; status=$$?; \
+	  grep -E '^check|passed,' $(FLOORPLAN_CHECKS)/srad_iter.log || tail -n 20 $(FLOORPLAN_CHECKS)/srad_iter.log; \
+	  exit $$status
+
+check-floorplan-top:
+	@mkdir -p $(FLOORPLAN_CHECKS)
+	@env CHECK_DEF=$(TOP)/5_place.def $(call top_pnr,flow/check/srad_top_floorplan.tcl) \
+	  > $(FLOORPLAN_CHECKS)/srad_top.log 2>&1; status=$$?; \
+	  grep '^check' $(FLOORPLAN_CHECKS)/srad_top.log || tail -n 20 $(FLOORPLAN_CHECKS)/srad_top.log; \
+	  exit $$status
+
+# The spare cells' part of both floorplan checks on spoiled copies of the
+# placed layouts, which must fail on each of: a spare moved off its point
+# into a macro's halo, an input on another cluster's tie net, and a gate
+# taken out of a kit
+SPARES_BAD := $(CHECK_DIR)/spares_bad
+spare_spoil = env SPOIL_FROM=$(1) SPOIL_TO=$(2) SPOIL_CASES="$(4)" \
+  $(call top_pnr,flow/check/spare_spoil.tcl) > $(3)/spoil.log 2>&1 && grep '^spoil:' $(3)/spoil.log || \
+  { tail -n 5 $(3)/spoil.log; exit 1; }
+spare_expect = for pattern in $(2); do \
+  grep -Eq "$$pattern" $(1) || { echo "spares-bad: no line like '$$pattern' in $(1)"; status=1; }; \
+  done
+
+spares-bad:
+	@mkdir -p $(SPARES_BAD)/srad_iter $(SPARES_BAD)/srad_top
+	@cp $(ITER)/floorplan.txt $(ITER)/spare_pitch.txt $(ITER)/scan_chains.txt $(SPARES_BAD)/srad_iter/
+	@cp $(TOP)/scan_chains.txt $(SPARES_BAD)/srad_top/
+	@$(call spare_spoil,$(ITER)/5_place.odb,$(SPARES_BAD)/srad_iter/5_place.odb,$(SPARES_BAD)/srad_iter,move tie kit)
+	@$(call spare_spoil,$(TOP)/5_place.def,$(SPARES_BAD)/srad_top/5_place.def,$(SPARES_BAD)/srad_top,move tie kit)
+	@status=0; \
+	env CHECK_DB=$(SPARES_BAD)/srad_iter/5_place.odb CHECK_REPORTS=$(SPARES_BAD)/srad_iter \
+	  $(call pnr_run,flow/check/partition.tcl) > $(SPARES_BAD)/srad_iter/check.log 2>&1 && \
+	  { echo "spares-bad: the partition's check passed a spoiled layout"; status=1; }; \
+	grep -E '^check spare_[a-z]+: FAIL' $(SPARES_BAD)/srad_iter/check.log; \
+	$(call spare_expect,$(SPARES_BAD)/srad_iter/check.log,'^check spare_keepouts: FAIL .*inv1 overlaps' \
+	  '^check spare_pitch: FAIL .*inv1 is .* off the point' '^check spare_ties: FAIL .*nand2/A on spare_[0-9]+_lo' \
+	  '^check spare_kit: FAIL .*has no xor2'); \
+	env CHECK_DEF=$(SPARES_BAD)/srad_top/5_place.def $(call top_pnr,flow/check/srad_top_floorplan.tcl) \
+	  > $(SPARES_BAD)/srad_top/check.log 2>&1 && \
+	  { echo "spares-bad: the top's check passed a spoiled layout"; status=1; }; \
+	grep -E '^check: FAIL +spare' $(SPARES_BAD)/srad_top/check.log; \
+	$(call spare_expect,$(SPARES_BAD)/srad_top/check.log,'^check: FAIL +spare cells clear .*inv1 overlaps' \
+	  '^check: FAIL +spare clusters along .*inv1 is .* from its cluster' \
+	  '^check: FAIL +spare inputs .*nand2/A on spare_[0-9]+_lo' '^check: FAIL +spare clusters: .*has no xor2'); \
+	if [ $$status = 0 ]; then echo "spares-bad: every spoiled layout fails as it must"; fi; \
+	exit $$status
+
+# Move one spare off its point into a macro's halo, in place in the layout
+# that SPARE_PLANT names, for a fault planted in a copy of the build
+spare-plant:
+	@mkdir -p $(CHECK_DIR)/spare_plant
+	@$(call spare_spoil,$(SPARE_PLANT),$(SPARE_PLANT),$(CHECK_DIR)/spare_plant,move)

@@ -9,6 +9,7 @@ set utilization_tolerance 3.0
 set slvt_limit 35.0
 set signal_pin_layers {M4 M5 M6}
 set top_layer_level 6
+set spare_flop_reach 25.0
 
 set passed 0
 set failed 0
@@ -70,7 +71,8 @@ proc um {value} {
 
 # Constraints: every pattern matches, every endpoint is timed
 verdict sdc_matches [expr {[llength $empty_queries] == 0}] [join $empty_queries ", "]
-set setup_report $build_dir/reports/check_setup.txt
+set report_dir [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "$build_dir/reports"}]
+set setup_report $report_dir/check_setup.txt
 file mkdir [file dirname $setup_report]
 check_setup -verbose > $setup_report
 set fh [open $setup_report]
@@ -380,6 +382,122 @@ foreach inst $cells {
 }
 set share [expr {100.0 * $slvt / max(1, $logic)}]
 verdict slvt_share [expr {$share <= $slvt_limit}] [format "%.1f%% of %d cells, at most %.0f%%" $share $logic $slvt_limit]
+
+# Spare cells, where the settings give a kit
+if {[info exists spare_kit]} {
+  source flow/check/spare_cells.tcl
+  set spare_dir [file dirname $check_db]
+  lassign [spare_collect $block] spare_clusters faults
+  puts "check: spare cells of [dict size $spare_clusters] clusters in $check_db"
+
+  # Count: at least the clusters that sized the core, each one whole kit
+  set planned ""
+  if {![catch {open $spare_dir/floorplan.txt} fh]} {
+    while {[gets $fh line] >= 0} {
+      if {[lindex $line 0] eq "spare_clusters"} {
+        set planned [lindex $line 1]
+      }
+    }
+    close $fh
+  }
+  if {![string is integer -strict $planned]} {
+    lappend faults "$spare_dir/floorplan.txt gives no spare_clusters"
+    set planned 0
+  } elseif {[dict size $spare_clusters] < $planned} {
+    lappend faults "[dict size $spare_clusters] clusters, fewer than the $planned planned"
+  }
+  verdict spare_count [expr {[llength $faults] == 0}] \
+    "[dict size $spare_clusters] clusters, $planned planned [lrange $faults 0 4]"
+  set faults [spare_kit_faults $spare_clusters $spare_kit]
+  verdict spare_kit [expr {[llength $faults] == 0 && [dict size $spare_clusters] > 0}] \
+    "[expr {[llength $spare_kit] / 2}] kinds a cluster, [llength $faults] faults [lrange $faults 0 4]"
+
+  # Pitch: every cell near its cluster's point of the square lattice
+  set faults {}
+  set pitch ""
+  set origin {}
+  if {![catch {open $spare_dir/spare_pitch.txt} fh]} {
+    while {[gets $fh line] >= 0} {
+      switch -- [lindex $line 0] {
+        pitch {set pitch [lindex $line 1]}
+        origin {set origin [lrange $line 1 2]}
+        default {lappend faults "spare_pitch.txt: unread line '$line'"}
+      }
+    }
+    close $fh
+  }
+  if {![string is double -strict $pitch] || $pitch <= 0 || [llength $origin] != 2} {
+    lappend faults "$spare_dir/spare_pitch.txt gives no pitch and origin"
+  } else {
+    set pitch_dbu [expr {$pitch * $dbu}]
+    lassign [lmap value $origin {expr {$value * $dbu}}] origin_x origin_y
+    set corner_x [expr {[$core xMin] + $pitch_dbu / 2}]
+    set corner_y [expr {[$core yMin] + $pitch_dbu / 2}]
+    if {abs($origin_x - $corner_x) > 10 || abs($origin_y - $corner_y) > 10} {
+      lappend faults "origin ($origin) is not half a pitch inside the core corner"
+    }
+    set reach_x [expr {($spare_reach + $spare_row_width / 2) * $dbu + 1}]
+    set reach_y [expr {$spare_reach * $dbu + 1}]
+    set points [dict create]
+    dict for {id cells} $spare_clusters {
+      lassign [spare_centre $cells] cx cy
+      set i [expr {round(($cx - $origin_x) / $pitch_dbu)}]
+      set j [expr {round(($cy - $origin_y) / $pitch_dbu)}]
+      set x [expr {$origin_x + $i * $pitch_dbu}]
+      set y [expr {$origin_y + $j * $pitch_dbu}]
+      if {[dict exists $points $i,$j]} {
+        lappend faults "clusters [dict get $points $i,$j] and $id share the point ($i, $j)"
+      }
+      dict set points $i,$j $id
+      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+        lappend faults "cluster $id stands on ($i, $j), outside the core"
+      }
+      dict for {kind inst} $cells {
+        lassign [spare_box $inst] xl yl xh yh
+        set dx [expr {($xl + $xh) / 2.0 - $x}]
+        set dy [expr {($yl + $yh) / 2.0 - $y}]
+        if {abs($dx) > $reach_x || abs($dy) > $reach_y} {
+          lappend faults [format "%s is (%.2f, %.2f) um off the point (%s, %s) of its cluster" \
+            [$inst getName] [expr {$dx / $dbu}] [expr {$dy / $dbu}] [um $x] [um $y]]
+        }
+      }
+    }
+  }
+  verdict spare_pitch [expr {[llength $faults] == 0}] \
+    "pitch $pitch um from ($origin), [llength $faults] faults [lrange $faults 0 4]"
+
+  # Supply, keep-outs and status
+  set faults [spare_supply_faults $spare_clusters $grid_net $grid_ground]
+  verdict spare_supply [expr {[llength $faults] == 0}] "on $grid_net and $grid_ground, [llength $faults] faults [lrange $faults 0 4]"
+  set faults [spare_keepout_faults $spare_clusters [spare_keepout_boxes $block $keepout $halo]]
+  verdict spare_keepouts [expr {[llength $faults] == 0}] "[llength $faults] cells [lrange $faults 0 4]"
+  set faults [spare_status_faults $spare_clusters]
+  verdict spare_status [expr {[llength $faults] == 0}] "FIRM, gates dont_touch, [llength $faults] faults [lrange $faults 0 4]"
+
+  # Ties and open outputs
+  set faults [spare_tie_faults $spare_clusters]
+  verdict spare_ties [expr {[llength $faults] == 0}] "inputs on their own tie net, [llength $faults] faults [lrange $faults 0 4]"
+  set faults [spare_output_faults $spare_clusters]
+  verdict spare_outputs [expr {[llength $faults] == 0}] "gate outputs open, [llength $faults] faults [lrange $faults 0 4]"
+
+  # Flip-flops: scan enable, clock and one chain each
+  set enabled [dict create]
+  foreach pin [spare_fanout [$block findNet scan_en]] {
+    dict set enabled [[$pin getInst] getName] 1
+  }
+  set chain_clocks [dict create clk {}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    dict lappend chain_clocks clk $chain
+  }
+  if {[catch {spare_read_chains $spare_dir/scan_chains.txt} listed]} {
+    set faults [list $listed]
+  } else {
+    set faults [spare_flop_faults $block $spare_clusters $enabled [spare_chain_members $block] $chain_clocks $listed \
+      [expr {$spare_flop_reach * $dbu}]]
+  }
+  verdict spare_flops [expr {[llength $faults] == 0}] \
+    "scan_en, clk and one chain each, [llength $faults] faults [lrange $faults 0 4]"
+}
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -10,6 +10,10 @@ set top_supply_layer M9
 set row_utilization_max 0.70
 set channel_utilization_max 0.80
 set orientations {u_iter0 R180 u_iter1 R0 u_iter2 R0 u_iter3 R0}
+set spare_spacing_max 25.0
+# A cluster's cells stand within a few rows of its centre, far less than the
+# spacing, so a cell beyond this has left its cluster
+set spare_cluster_radius 6.0
 
 set check_routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
 
@@ -352,6 +356,142 @@ dict for {label channel_box} $channel_boxes {
   set area [expr {($cxh - $cxl) * ($cyh - $cyl)}]
   set used [expr {([dict exists $channel_rows $label] ? [dict get $channel_rows $label] : 0.0) / $area}]
   check [expr {$used <= $channel_utilization_max}] [format "channel %s %.1f%% full" $label [expr {100 * $used}]]
+}
+
+# Check the spare cells, where the settings give a kit
+if {[info exists spare_kit]} {
+  source flow/check/spare_cells.tcl
+  set spare_dir [file dirname $::env(CHECK_DEF)]
+  lassign [spare_collect $block] spare_clusters faults
+  puts "check: spare cells of [dict size $spare_clusters] clusters in $::env(CHECK_DEF)"
+
+  # Find the strips between the partitions and the outline
+  # Each is a box with the axis that its centre line runs along.
+  set core [$block getCoreArea]
+  set cxl [um [$core xMin]]
+  set cyl [um [$core yMin]]
+  set cxh [um [$core xMax]]
+  set cyh [um [$core yMax]]
+  set inner_corner [expr {$half - $cxl}]
+  set strips {}
+  if {[dict size $boxes] == 4} {
+    set strips [list \
+      ring_corridor [list $cxl $cyl $x1l $y1h] y \
+      channel_u_iter0_u_iter1 [list $cxl $y1h $x1h $y0l] x \
+      channel_u_iter1_u_iter2 [list $x1h $cyl $x2l $y1h] y \
+      channel_u_iter2_u_iter3 [list $x2h $cyl $x3l $y2h] y \
+      gap_south_leg [list $x1h $y1h $cxh $inner_corner] x \
+      inner_strip [list $x0h $inner_corner $inner_corner $cyh] y \
+      output_strip [list $x3h $cyl $cxh $inner_corner] y]
+  } else {
+    lappend faults "the strips need all four partitions"
+  }
+
+  # Check the count against what the spacing needs, and each kit
+  set needed 0
+  foreach {strip box axis} $strips {
+    lassign $box xl yl xh yh
+    incr needed [expr {int(ceil(($axis eq "x" ? $xh - $xl : $yh - $yl) / $spare_spacing_max))}]
+  }
+  if {[dict size $spare_clusters] < $needed} {
+    lappend faults "[dict size $spare_clusters] clusters, fewer than the $needed needed"
+  }
+  set faults [concat $faults [spare_kit_faults $spare_clusters $spare_kit]]
+  check [expr {![llength $faults] && [dict size $spare_clusters]}] [format \
+    "spare clusters: %d, at least %d for %.0f um along every strip, each one kit of %d kinds %s" \
+    [dict size $spare_clusters] $needed $spare_spacing_max [expr {[llength $spare_kit] / 2}] [lrange $faults 0 4]]
+
+  # Check that every cluster stands in a strip and every strip has clusters
+  # no farther apart than the spacing
+  set faults {}
+  set tolerance 0.5
+  set centres [dict create]
+  dict for {id cells} $spare_clusters {
+    lassign [lmap value [spare_centre $cells] {um $value}] cx cy
+    dict set centres $id [list $cx $cy]
+    dict for {kind inst} $cells {
+      set box [$inst getBBox]
+      set distance [expr {hypot([um [$box xCenter]] - $cx, [um [$box yCenter]] - $cy)}]
+      if {$distance > $spare_cluster_radius} {
+        lappend faults [format "%s is %.1f um from its cluster's centre" [$inst getName] $distance]
+      }
+    }
+  }
+  set members [dict create]
+  foreach {strip box axis} $strips {
+    lassign $box xl yl xh yh
+    set along {}
+    dict for {id centre} $centres {
+      lassign $centre x y
+      if {$x >= $xl - $tolerance && $x <= $xh + $tolerance && $y >= $yl - $tolerance && $y <= $yh + $tolerance} {
+        lappend along [list [expr {$axis eq "x" ? $x : $y}] $id $x $y]
+        dict lappend members $id $strip
+      }
+    }
+    if {![llength $along]} {
+      lappend faults "$strip has no cluster"
+    }
+    set previous ""
+    set widest 0.0
+    foreach entry [lsort -real -index 0 $along] {
+      lassign $entry position id x y
+      if {$previous ne ""} {
+        lassign $previous last_id last_x last_y
+        set distance [expr {hypot($x - $last_x, $y - $last_y)}]
+        set widest [expr {max($widest, $distance)}]
+        if {$distance > $spare_spacing_max} {
+          lappend faults [format "%s: clusters %s and %s %.1f um apart" $strip $last_id $id $distance]
+        }
+      }
+      set previous [list $id $x $y]
+    }
+    puts [format "check: %s has %d clusters, at most %.1f um apart" $strip [llength $along] $widest]
+  }
+  dict for {id centre} $centres {
+    if {![dict exists $members $id]} {
+      lappend faults [format "cluster %s at (%.1f, %.1f) stands in no strip" $id {*}$centre]
+    }
+  }
+  check [expr {![llength $faults] && [llength $strips]}] [format \
+    "spare clusters along all %d strips, at most %.0f um apart, cells within %.0f um of their centre %s" \
+    [expr {[llength $strips] / 3}] $spare_spacing_max $spare_cluster_radius [lrange $faults 0 4]]
+
+  # Check supply, keep-outs and status
+  set faults [spare_supply_faults $spare_clusters VDD_AO VSS]
+  check [expr {![llength $faults]}] "spare cells on VDD_AO and VSS [lrange $faults 0 4]"
+  set faults [spare_keepout_faults $spare_clusters [spare_keepout_boxes $block 0 0]]
+  check [expr {![llength $faults]}] "spare cells clear of every macro's halo and hard blockage [lrange $faults 0 4]"
+  set faults [spare_status_faults $spare_clusters 0]
+  check [expr {![llength $faults]}] "spare cells fixed [lrange $faults 0 4]"
+
+  # Check the ties and open outputs of the spares that no ECO uses
+  if {[catch {spare_read_used $spare_dir/eco_cells.txt} used]} {
+    check 0 "spare cells that an ECO uses: $used"
+    set used {}
+  }
+  set unused [expr {[dict size $used] ? ", [dict size $used] that the ECO uses left out" : ""}]
+  set faults [spare_tie_faults $spare_clusters $used]
+  check [expr {![llength $faults]}] "spare inputs on their own cluster's tie net$unused [lrange $faults 0 4]"
+  set faults [spare_output_faults $spare_clusters $used]
+  check [expr {![llength $faults]}] "spare gate outputs open$unused [lrange $faults 0 4]"
+
+  # Check each spare flip-flop's scan enable, clock and chain
+  set enabled [dict create]
+  set enable_net [$block findNet scan_en]
+  if {$enable_net ne "NULL"} {
+    foreach pin [spare_fanout $enable_net] {
+      dict set enabled [[$pin getInst] getName] 1
+    }
+  }
+  if {[catch {spare_read_chains $spare_dir/scan_chains.txt} listed]} {
+    set faults [list $listed]
+  } else {
+    set faults [spare_flop_faults $block $spare_clusters $enabled [spare_chain_members $block] \
+      $scan_clock_chains $listed [expr {$spare_spacing_max * $dbu}]]
+  }
+  check [expr {![llength $faults]}] [format \
+    "spare flip-flops on scan_en, on the clock of the nearest flip-flops (within %.0f um), in one chain of it %s" \
+    $spare_spacing_max [lrange $faults 0 4]]
 }
 
 if {$failures} {

@@ -21,6 +21,10 @@ commit=$(git describe --always --dirty 2>/dev/null || echo unknown)
   echo "# srad_top.MODE.CORNER.sdc gives each mode's constraints with the port"
   echo "# budgets counted from the clock port at that corner."
   echo "# checks.txt holds the read-back of these files."
+  if compgen -G "$out/*/*.spares.txt" > /dev/null; then
+    echo "# LEVEL/LEVEL.spares.txt lists that level's spare cells in its own"
+    echo "# coordinates, from its final database, for later changes by metal alone."
+  fi
   echo
   printf '%-34s %12s  %s\n' file bytes sha256
 } > "$manifest"

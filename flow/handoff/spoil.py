@@ -29,10 +29,23 @@ def forget_latency(text):
     return re.sub(r"^(set_input_delay -clock clk -max )[\d.]+", r"\g<1>450", text, count=1, flags=re.M)
 
 
+def move_spare(text):
+    """List the first spare cell one micron east of its place."""
+    lines = text.split("\n")
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) == 8 and fields[0].startswith("spare_"):
+            fields[4] = f"{float(fields[4]) + 1.0:.3f}"
+            lines[index] = " ".join(fields)
+            return "\n".join(lines)
+    sys.exit("spoil: no spare cell listed")
+
+
 CASES = {
     "lef-rename": ("srad_top.lef", rename_lef_pin),
     "lib-drop": ("srad_top_TT.lib", drop_lib_pin),
     "sdc-budget": ("srad_top.func.SS.sdc", forget_latency),
+    "spares-move": ("srad_top.spares.txt", move_spare),
 }
 
 
