@@ -8,7 +8,8 @@ SHELL := /bin/bash
 # PRODUCT=x2_fast. Each builds in folders of its own and has its own
 # sign-off configurations. The fast grade takes the derivative's settings
 # and then its own, its own constraints, and the RTL with ECO 1's patches,
-# synthesised whole, so it has no database ECO.
+# synthesised whole. Its top then takes ECO 2 (flow/eco2.mk) by metal
+# alone, on the spare cells that its layouts carry.
 PRODUCT ?=
 PRODUCT_SETTINGS := $(PRODUCT)
 SDC_ITER := constraints/srad_iter
@@ -24,7 +25,7 @@ SRAD_DEFINES := SRAD_LANES=2
 PRODUCT_SETTINGS := x2 x2_fast
 SDC_ITER := constraints/srad_iter_x2_fast
 SDC_TOP := constraints/srad_top_x2_fast
-ECO :=
+ECO := eco2
 TOP_SOURCES := eco1-sources
 CHECK_RTL_DIR := build/eco1/rtl
 export CHECK_RTL_DIR
@@ -233,6 +234,9 @@ ECO ?= eco1
 -include flow/srad_top.mk
 -include flow/handoff.mk
 -include flow/eco1.mk
+ifeq ($(PRODUCT),x2_fast)
+-include flow/eco2.mk
+endif
 
 # Function checks of the sign-off on both levels. Each run gets its own
 # folder, since a run empties the one it writes.

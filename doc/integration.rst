@@ -946,28 +946,36 @@ ECO 1 and the capability register
 Release 1.2 is both products with ECO 1, which adds the read-only register
 ``CAPS`` at ring address 0x13. It holds the lane count in bits ``[3:0]`` and
 the register-map revision in bits ``[7:4]``, and no reset, power-down or mode
-changes it. The parts read as follows:
+changes it. Release 1.4 is the fast grade with ECO 2, which raises the
+revision to 2 and adds the speed grade in bits ``[11:8]``: 0 for ``clk`` at
+1.0 GHz and 1 for 1.1 GHz. The parts read as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - ``CAPS`` (0x13)
+   * - release 1.4, fast grade (two lanes, 1.1 GHz)
+     - 0x0122
    * - release 1.2, one lane
      - 0x0011
-   * - release 1.2, two lanes
+   * - release 1.2, two lanes, and release 1.3, fast grade
      - 0x0012
    * - release 1.0 (one lane) and release 1.1 (two lanes)
      - 0, an unused address
 
 Read ``CAPS`` once the ring is out of reset, before you choose the volume
-rate. A revision of 1 means that bits ``[3:0]`` give the lanes, and the
-engine sustains about one voxel per cycle at one lane and about two at two
-lanes. A revision of 0 means that the part has no capability register and
-that its lane count is unknown. Parts of releases 1.0 and 1.1 cannot be told
-apart by their registers, so your software must then know the part by other
-means. The register is given in full in the interface description (section
-"Registers").
+rate and the clock. A revision of 2 means that bits ``[3:0]`` give the
+lanes and bits ``[11:8]`` the grade. A revision of 1 means that bits
+``[3:0]`` give the lanes and that the grade is unknown: parts of release 1.3
+run at 1.1 GHz and read 0 in bits ``[11:8]``, as the 1.0 GHz parts of
+release 1.2 do. The engine sustains about one voxel per cycle at one lane
+and about two at two lanes. A revision of 0 means that the part has no
+capability register and that its lane count is unknown. Parts of releases
+1.0 and 1.1 cannot be told apart by their registers, nor can those of
+releases 1.2 and 1.3 at two lanes, so your software must then know the part
+by other means. The register is given in full in the interface description
+(section "Registers").
 
 ECO 1 is made on each product's signed-off routed top and keeps its ports,
 pins, outline, placement and clock tree, so your floorplan, pin and bump

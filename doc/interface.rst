@@ -490,11 +490,12 @@ values on ``rst_n``.
      - volumes fully output since ``rst_n``, modulo 65536
    * - 0x13
      - ``CAPS``
-     - ``[3:0]`` ``LANES``, ``[7:4]`` register-map revision, ``[15:8]`` 0
+     - ``[3:0]`` ``LANES``, ``[7:4]`` register-map revision, ``[11:8]``
+       speed grade, ``[15:12]`` 0
      - constant
      - r
-     - lane count and register-map revision, exactly 0x0011 on the
-       one-lane product and 0x0012 on the two-lane derivative
+     - lane count, register-map revision and, from revision 2, speed
+       grade, with the values of each release in the table below
 
 An event that arrives in the same ``ring_clk`` cycle as the write of 1 that
 clears its ``STATUS`` bit leaves the bit set. ``SCALE_MEAS``, ``VOLUMES``,
@@ -504,13 +505,37 @@ happens.
 
 ``CAPS`` is a constant of the build, so no reset, power-down or mode changes
 it. A write to it changes nothing and still sets ``DONE``, as for the other
-read-only registers. The revision field is 1 in both products of release 1.2,
-which carry ECO 1 (see the specification, section "ECO 1"). Parts of
-releases 1.0 and 1.1 have no ``CAPS``, and 0x13 reads 0 there as any unused
-address does. A revision of 0 therefore means that the part has no
-capability register and that its lane count is unknown. Parts of releases
-1.0 and 1.1 cannot be told apart by their registers, so your software must
-then know the part by other means.
+read-only registers. The revision field tells how to read the other fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - meaning
+     - parts
+     - ``CAPS``
+   * - 2
+     - ``[3:0]`` is the lane count and ``[11:8]`` the speed grade: 0 for
+       ``clk`` at 1.0 GHz, 1 for 1.1 GHz
+     - release 1.4, fast grade with ECO 2 (see the specification, section
+       "ECO 2")
+     - exactly 0x0122
+   * - 1
+     - ``[3:0]`` is the lane count, and the speed grade is unknown
+     - release 1.2, one lane and two lanes with ECO 1 (see the
+       specification, section "ECO 1"); release 1.3, fast grade
+     - exactly 0x0011 at one lane, 0x0012 at two lanes
+   * - 0
+     - no capability register: the lane count and speed grade are unknown
+     - releases 1.0 and 1.1
+     - 0, as any unused address reads
+
+Bits ``[11:8]`` read 0 at revision 1, but that does not mean 1.0 GHz: parts
+of release 1.3 run ``clk`` at 1.1 GHz and read 0x0012, as the two-lane part
+of release 1.2 does. Only revision 2 gives the grade. Parts of releases 1.0
+and 1.1 cannot be told apart by their registers, and neither can the two
+grades at revision 1, so your software must then know the part by other
+means.
 
 Commit
 ~~~~~~

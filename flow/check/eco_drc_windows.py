@@ -84,7 +84,7 @@ def main():
     components = section(text, "COMPONENTS")
     for line in open(cells_path):
         name, master = line.split()
-        match = re.search(r"- " + re.escape(name) + r" (\S+) .*?PLACED \( (\S+) (\S+) \)", components)
+        match = re.search(r"- " + re.escape(name) + r" (\S+) .*?(?:PLACED|FIXED) \( (\S+) (\S+) \)", components)
         if not match:
             print(f"eco_drc_windows: FAIL cell {name} is not placed in {def_path}")
             return 1
