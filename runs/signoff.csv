@@ -38,18 +38,18 @@ srad_iter_x2_fast,bench_plane_stall_cycles,22
 srad_iter_x2_fast,bench_voxels_per_cycle,1.96
 srad_iter_x2_fast,bench_window_end_ns,22183.2
 srad_iter_x2_fast,bench_window_start_ns,10787.1
-srad_iter_x2_fast,cell_area_um2,5448.2
-srad_iter_x2_fast,core_area_um2,16462.1
-srad_iter_x2_fast,die_area_um2,16605.7
+srad_iter_x2_fast,cell_area_um2,5470.56
+srad_iter_x2_fast,core_area_um2,16632.5
+srad_iter_x2_fast,die_area_um2,16776.9
 srad_iter_x2_fast,excepted_endpoints,0
 srad_iter_x2_fast,exceptions,2
-srad_iter_x2_fast,hold_slack_ns,0.009678
+srad_iter_x2_fast,hold_slack_ns,0.010095
 srad_iter_x2_fast,period_ns,0.909
-srad_iter_x2_fast,power_mw,39.4628
-srad_iter_x2_fast,setup_slack_ns,0.07533
+srad_iter_x2_fast,power_mw,39.5079
+srad_iter_x2_fast,setup_slack_ns,0.046547
 srad_iter_x2_fast,synth_cells,26751
-srad_iter_x2_fast,timed_endpoints,30092
-srad_iter_x2_fast,wire_length_um,177765
+srad_iter_x2_fast,timed_endpoints,30220
+srad_iter_x2_fast,wire_length_um,179229
 srad_top,bench_lanes,1
 srad_top,bench_plane_stall_cycles,38
 srad_top,bench_voxels_per_cycle,0.996
@@ -131,17 +131,17 @@ srad_top_x2_fast,bench_plane_stall_cycles,22
 srad_top_x2_fast,bench_voxels_per_cycle,1.96
 srad_top_x2_fast,bench_window_end_ns,22183.2
 srad_top_x2_fast,bench_window_start_ns,10787.1
-srad_top_x2_fast,cell_area_um2,2575.03
-srad_top_x2_fast,core_area_um2,122444
-srad_top_x2_fast,die_area_um2,123960
+srad_top_x2_fast,cell_area_um2,2712.29
+srad_top_x2_fast,core_area_um2,123960
+srad_top_x2_fast,die_area_um2,125486
 srad_top_x2_fast,excepted_endpoints,582
 srad_top_x2_fast,exceptions,18
-srad_top_x2_fast,hold_slack_ns,0.01274
+srad_top_x2_fast,hold_slack_ns,0.014894
 srad_top_x2_fast,max_delays_ns,0.909
 srad_top_x2_fast,period_ns,0.909
-srad_top_x2_fast,power_mw,169.714
-srad_top_x2_fast,setup_slack_ns,0.07411
+srad_top_x2_fast,power_mw,170.464
+srad_top_x2_fast,setup_slack_ns,0.06283
 srad_top_x2_fast,sustained_rate_ratio,1.1025
-srad_top_x2_fast,synth_cells,10532
-srad_top_x2_fast,timed_endpoints,13935
-srad_top_x2_fast,wire_length_um,132972
+srad_top_x2_fast,synth_cells,10382
+srad_top_x2_fast,timed_endpoints,14051
+srad_top_x2_fast,wire_length_um,144234
