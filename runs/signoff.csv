@@ -145,3 +145,22 @@ srad_top_x2_fast,sustained_rate_ratio,1.1025
 srad_top_x2_fast,synth_cells,10382
 srad_top_x2_fast,timed_endpoints,14051
 srad_top_x2_fast,wire_length_um,144234
+srad_top_x2_fast_eco2,bench_lanes,2
+srad_top_x2_fast_eco2,bench_plane_stall_cycles,22
+srad_top_x2_fast_eco2,bench_voxels_per_cycle,1.96
+srad_top_x2_fast_eco2,bench_window_end_ns,22183.2
+srad_top_x2_fast_eco2,bench_window_start_ns,10787.1
+srad_top_x2_fast_eco2,cell_area_um2,2712.29
+srad_top_x2_fast_eco2,core_area_um2,123960
+srad_top_x2_fast_eco2,die_area_um2,125486
+srad_top_x2_fast_eco2,excepted_endpoints,582
+srad_top_x2_fast_eco2,exceptions,18
+srad_top_x2_fast_eco2,hold_slack_ns,0.014894
+srad_top_x2_fast_eco2,max_delays_ns,0.909
+srad_top_x2_fast_eco2,period_ns,0.909
+srad_top_x2_fast_eco2,power_mw,170.465
+srad_top_x2_fast_eco2,setup_slack_ns,0.062737
+srad_top_x2_fast_eco2,sustained_rate_ratio,1.1025
+srad_top_x2_fast_eco2,synth_cells,10447
+srad_top_x2_fast_eco2,timed_endpoints,14051
+srad_top_x2_fast_eco2,wire_length_um,145537
