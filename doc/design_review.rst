@@ -417,3 +417,82 @@ run records and flow settings.
        grade", "Constraints at 0.909 ns").
      - ``signoff lock``; sign-off ``sdc``, ``clocks`` and ``slack`` of both
        fast levels (run F-S01)
+
+ECO 2
+-----
+
+The plan for the fast grade's base revision with spare cells and for ECO 2
+was reviewed against the requirements, the fast grade's floorplan scripts,
+own checks and run records, and the method of ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E2-1
+     - high
+     - About 88 spare flip-flops placed before detailed placement but
+       outside the chains fail the partition's own scan check ("in no
+       chain", "without scan_en") and the scan shift test's flop count; as
+       plain flip-flops they fail "no scan flip-flop". An ECO that later
+       uses one adds a functional flip-flop outside scan.
+     - The spares are placed after global placement and before scan
+       stitching. Each spare flip-flop is a scan flip-flop (``SDFHx1``) with
+       its data tied, its scan enable on ``scan_en`` and its clock pin on
+       its clock's root, so the tree builder gives it a leaf and the
+       stitching a place in a chain of its clock (chain lengths 894 and 895
+       in the partition).
+     - the own scan checks, the scan shift simulation of both fast levels
+       and the own floorplan checks' spare flip-flop item (run S-S01)
+   * - E2-2
+     - medium
+     - Spares counted at 54% re-derive the partition to 99.738 x 168.210 um
+       and the L to ``S`` = 354.24 um, so release 1.3's outline goals, bump
+       list and power file change and its final DEF no longer comes out of
+       the checkout that ships 1.4.
+     - The revision supersedes release 1.3 as the fast grade's base, with
+       the fast levels' names, limits and constraints. Its outline goals,
+       bump list and power sources are derived again, and release 1.3
+       builds from its own commit, which the README names.
+     - the base revision's sign-off with its outline goals (run S-S01);
+       releases 1.0 to 1.2 rebuilt with their checksums; the README
+   * - E2-3
+     - low
+     - A release 1.3 part runs at 1.1 GHz and reads 0x0012, revision 1 and
+       grade 0, which the plan defined as 1.0 GHz, so software picks the
+       slower volume rate.
+     - The grade field comes with revision 2, so the ECO'd fast top reads
+       0x0122. Revision 1 means that the grade is unknown. The shared
+       decode clears bit 4 and sets bits 5 and 8.
+     - the ECO bench with 0x0122 (run M-S01); interface description,
+       register ``CAPS``
+   * - E2-4
+     - low
+     - The fault "grade field on a 1.0 GHz product" cannot fail, since the
+       ECO level builds only with ``SRAD_GRADE`` = 1 and no 1.0 GHz product
+       takes the patch.
+     - The configuration's faults are ones that its own checks catch: the
+       grade on a wrong bit and the revision left at 1 (the ECO bench), a
+       spare left tied (equivalence), a moved spare (``[frozen]``), and a
+       patch that sets the grade at the default define, caught by the ECO
+       bench on the patched RTL at that define, which expects 0x0022.
+     - ``faults`` of ``srad_top_x2_fast_eco2`` (run M-S01)
+   * - E2-5
+     - low
+     - At 2% of the top's cell area a kit gives about 42 clusters, but
+       clusters at most 25 um apart along every strip need about 60, and
+       one square pitch cannot land in a 4.9 um corridor and 11.9 um
+       channels.
+     - The top's clusters stand along each strip's centre line, at most
+       22 um apart by construction, and the area follows: 58 clusters,
+       94.7 um\ :sup:`2`, 3.5% of the final top's cell area (4.8% at
+       placement, before the trees and hold buffers). A kit is
+       laid on rows of at most 4.3 um, and of 2.4 um beside the output
+       staging SRAMs, where 3.0 um of row is left.
+     - the top's spare-cell list and the own floorplan check (at most
+       23.8 um between clusters along a strip; ``make spares-bad``)

@@ -1061,6 +1061,68 @@ at 1.1 GHz. Its static drop at workload power is 0.104% in the partition and
 the derivative's, with the same grid, so your package must hold the same
 supply quality at the bumps.
 
+Fast grade with spare cells and ECO 2
+-------------------------------------
+
+Release 1.4 is the fast grade's base revision with spare cells at both
+levels and ECO 2 on its top, which sets ``CAPS`` to 0x0122 (revision 2,
+grade 1 for 1.1 GHz, two lanes). You build it as before with ``PRODUCT=x2_fast``;
+``make handoff-x2_fast`` hands off the ECO'd top (level
+``srad_top_x2_fast_eco2``) with the base revision's partition in
+``build/handoff_x2_fast_eco2/``. Clocks,
+budgets, modes, supplies, power intent and pin rules are those of release
+1.3. The spares are placed cells, so the partition and the L grow and the
+positions that your floorplan takes change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 1.3
+   * - side ``S`` of the L, bounding square
+     - 354.24 um, 125,486 um\ :sup:`2`
+     - 352.08 um, 123,960 um\ :sup:`2`
+   * - partition, lower-left corners
+     - 99.738 x 168.210 um; ``u_iter0`` (1.086, 181.170) R180, ``u_iter1``
+       (6.480, 1.080), ``u_iter2`` (118.128, 1.080), ``u_iter3``
+       (229.728, 1.080)
+     - 99.198 x 167.400 um; see the section "Fast grade"
+   * - staging SRAMs
+     - input (101.904, 310.080) MY and (158.240, 310.080); output
+       (335.360, 89.136) and (335.360, 46.032)
+     - see the section "Fast grade"
+   * - ``s_axis`` pins, north edge; ``m_axis`` pins, east edge
+     - x = 102.83 to 173.97; y = 65.04 to 155.92
+     - x = 102.35 to 126.35; y = 55.57 to 143.92
+   * - clock, reset and scan pins; ring and power handshake pins, west edge
+     - y = 169.36 to 181.16; y = 67.86 to 70.00
+     - y = 168.49 to 180.30; the same
+   * - bumps (``power/srad_top_x2_fast.bumps.csv``)
+     - 33: 13 ``VSS``, 16 ``VDD_SRAD`` (four over each partition), 4
+       ``VDD_AO``; array phase 37.85 um in x, 25.23 um in y
+     - 33: 17 ``VSS``, 12 ``VDD_SRAD``, 4 ``VDD_AO``
+   * - ``CAPS``
+     - 0x0122
+     - 0x0012
+
+Each partition takes a fourth ``VDD_SRAD`` bump in place of its ``VSS``
+bump nearest its centre, so your package's bump map for release 1.4 must be
+taken from this release's list, not release 1.3's. At workload power the
+static drop is 0.091% in the partition and 1.814% in the top on
+``VDD_SRAD``, 1.648% on ``VSS`` and 1.434% on ``VDD_AO``, under the same
+budgets.
+
+The hand-off lists the spare cells of each level
+(``srad_iter.spares.txt`` and ``srad_top.spares.txt`` beside the views:
+instance, kind, location and supply), written from the final layouts. A
+later metal-only change must take its cells from that list. The partition
+has 64 clusters on ``VDD_SRAD``, and the top 58 on ``VDD_AO``, of which
+ECO 2 uses 34 cells in ten clusters. The hand-off's list gives every
+spare of the layout; the ECO stage's own list
+(``build/srad_top_x2_fast_eco2/spare_cells.txt``) gives the 894 that stay
+free after ECO 2.
+
 Known limits
 ------------
 

@@ -2759,6 +2759,11 @@ released, with their hand-off in ``build/handoff`` and ``build/handoff_x2``.
 Fast grade
 ==========
 
+This section describes the fast grade as release 1.3 built it, without
+spare cells. Release 1.4 supersedes it as the fast grade's base with the
+revision that the section "Fast grade with spare cells" describes, and
+release 1.3 builds from its own commit, which the README names.
+
 The fast grade is the two-lane derivative with ECO 1 clocked at 1.1 GHz
 (0.909 ns), so that two lanes give 2.2 Gvoxels a second. It is a new
 implementation of the same RTL: the frozen RTL at ``LANES`` = 2 with ECO 1's
@@ -2964,3 +2969,261 @@ bumps, layers, SLVT, the drop split, cells, coverage and mutants, and the
 project's own checks (power-cycle simulation, scan shift, four-state reset
 and power intent), each registered as a planted fault. The run record of
 the fast grade gives the figures and the runs.
+
+
+Fast grade with spare cells
+===========================
+
+A block whose base layers are frozen takes a late fix by metal alone, on
+cells that are already placed. The fast grade's base revision (release 1.4)
+therefore carries spare cells at both levels, and ECO 2 is made on its
+routed top by metal only. The revision is built with ``PRODUCT=x2_fast`` in
+the fast grade's folders, with the fast grade's levels, locked limits and
+constraints. Everything in the section "Fast grade" holds for it, except the
+outline, the bumps and the figures that the following sections give.
+
+Spare cells
+-----------
+
+Spares stand in clusters, each of one kit of LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - partition
+     - top
+   * - ``inv1``, ``inv2``
+     - ``INVx1``, ``INVx2``
+     - yes
+     - yes
+   * - ``buf2``, ``buf4``
+     - ``BUFx2``, ``BUFx4``
+     - yes
+     - yes
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x2``
+     - yes
+     - yes
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - yes
+     - yes
+   * - ``hb1``, ``hb4``
+     - ``HB1xp67``, ``HB4xp67`` (hold buffers)
+     - no
+     - yes
+   * - ``sdff``
+     - ``SDFHx1`` (scan flip-flop)
+     - yes
+     - yes
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - yes
+     - yes
+
+A spare is named ``spare_NNN_KIND``, where ``NNN`` is its cluster. Every
+gate input of a cluster is tied to the cluster's own net ``spare_NNN_lo``,
+which its ``TIELOx1`` drives, and every gate output is open. The spares are
+placed after global placement and before scan stitching, fixed, and kept
+from repair and sizing; fill only takes the sites around them. The spare
+flip-flop has its data input tied, its scan enable on ``scan_en`` and its
+clock pin on the root of its clock, so the tree builder gives it a leaf like
+any register, and scan stitching puts it into a chain of its clock. A
+metal-only change that uses it therefore keeps full scan. A kit is
+1.473 um\ :sup:`2` in the partition and 1.633 um\ :sup:`2` at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top
+   * - supply
+     - ``VDD_SRAD``
+     - ``VDD_AO``
+   * - count
+     - 2% of the scan netlist's cell area over the kit's area, 63; the
+       pitch nearest that count gives 64
+     - one cluster every 22 um or less along the centre line of every strip:
+       58
+   * - placement
+     - a square pitch of 12.35 um over the core, its points clear of every
+       macro and halo by half a kit's row and 1 um
+     - along the ring corridor, the three channels, the gap over the south
+       leg and the inner and output strips; beside the output staging SRAMs
+       the kit is laid on more rows of 2.4 um, since their keep-out leaves
+       only 3 um of row
+   * - spare flip-flops
+     - on ``clk``, in the partition's eight chains
+     - on ``clk``, and the cluster nearest the centre of the ``ring_clk``
+       registers on ``ring_clk``, in the chains of their clock
+
+The own floorplan checks of both levels count the clusters and their kits
+and judge their pitch, supply, halo clearance, ties, open outputs, fixed
+placement and scan chains, and ``make spares-bad`` shows each of those
+checks failing on a spoiled copy. The hand-off lists the spares by level.
+
+Outline, bumps and supply
+-------------------------
+
+Spares are placed cells, so the partition's core is sized at 54% of the
+scan netlist's cells together with the spares (4,673.5 and
+92.8 um\ :sup:`2`) and 4,213.4 um\ :sup:`2` of macros, at the aspect ratio
+of 1.69. The L, the bump array's phase and the grid follow by the same rules
+as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - with spare cells (release 1.4)
+     - release 1.3
+   * - partition die (``W`` x ``H``)
+     - 99.738 x 168.210 um (16,777 um\ :sup:`2`)
+     - 99.198 x 167.400 um (16,606 um\ :sup:`2`)
+   * - partition core
+     - 99.198 x 167.670 um
+     - 98.658 x 166.860 um
+   * - side ``S``
+     - 354.24 um (bounding square 125,486 um\ :sup:`2`)
+     - 352.08 um (123,960 um\ :sup:`2`)
+   * - bump array's phase
+     - 37.85 um in x, 25.23 um in y
+     - 35.97 um, 24.42 um
+   * - bumps
+     - 33: 13 ``VSS``, 16 ``VDD_SRAD`` (four over each partition),
+       4 ``VDD_AO``
+     - 33: 17 ``VSS``, 12 ``VDD_SRAD``, 4 ``VDD_AO``
+
+The flow's drop estimate at placement, fed the fast partition's 39.5 mW,
+read 2.377% on ``VDD_SRAD`` with three ``VDD_SRAD`` bumps a partition, over
+the fast grade's trigger of 2.3%. Rails of their own widths on the mesh
+(``VDD_SRAD`` 2.0 or 1.8 um, ``VSS`` 1.0 um on the same centres) would keep
+the deck's gaps, but laid as one stripe a rail, the grid generator left the
+south leg's partitions cut off from the mesh, at 1.5 um too. Each partition therefore takes
+a fourth ``VDD_SRAD`` bump, its ``VSS`` bump nearest the partition's centre,
+where its drop is deepest. ``VSS`` keeps the bumps between the partitions
+and had room (1.18% in the estimate). The estimate then read 2.284% on
+``VDD_SRAD``, 2.593% on ``VDD_AO`` and 1.277% on ``VSS``, and sign-off
+measured 1.814% in the top and 0.091% in the partition on ``VDD_SRAD``
+(1.905% of the 2.4% at workload power), 1.648% on ``VSS`` and 1.434% on
+``VDD_AO``.
+
+Timing
+------
+
+Sign-off holds every target of the fast grade for the revision: setup at
+0.909 ns with +46.5 ps in the partition and +62.8 ps in the top, hold at FF
++10.1 and +14.9 ps, and flat +39.1 ps setup and +10.2 ps hold. The
+partition's setup is 28.8 ps below release 1.3's. A build of the same core
+without the spares gave the same flow figure (+40.0 against +39.1 ps), so
+the larger core's new placement, not the spares, moved it.
+
+
+ECO 2
+=====
+
+``CAPS`` read 0x0012 on the fast grade and on the derivative alike, so the
+SoC's software could tell the grades apart only by the clock that it had
+set itself. ECO 2 adds the speed grade in ``CAPS[11:8]`` (0 for 1.0 GHz, 1
+for 1.1 GHz) and raises the register-map revision in ``[7:4]`` to 2, so the
+ECO'd fast top reads exactly 0x0122. Revision 1 (releases 1.2 and 1.3)
+means that the grade is unknown, because release 1.3 parts run at 1.1 GHz
+and read 0 there. The one-lane product and the derivative do not change.
+The change is made by metal alone on the base revision's routed top, under
+the same rules as ECO 1.
+
+Patches
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - change
+   * - ``eco/srad_ring_node.eco2.patch``, on top of ECO 1's
+     - ``CAPS_VALUE = {4'd0, 4'(GRADE), 4'd2, 4'(srad_pkg::LANES)}``, with
+       ``GRADE`` from the define ``SRAD_GRADE`` (0 when it is not defined)
+   * - ``eco/srad_tb.eco2.patch``, on top of ECO 1's bench patch
+     - ``CAPS`` is expected at ``{4'h0, grade, 4'h2, LANES}``, the grade
+       taken from the same define, in ``reset_clk``, ``reset_ring``,
+       ``reset_both``, ``workload`` and ``limits``
+
+``eco/apply.sh eco2 build/eco2`` applies ECO 1's patches and then ECO 2's to
+copies of ``rtl/`` and ``tb/srad_tb.sv``. The ECO's design description
+``designs/srad_top_x2_fast_eco2.json`` names the copies and sets
+``SRAD_LANES=2`` and ``SRAD_GRADE=1``. ``make check-caps-default-eco2-x2_fast``
+runs the ECO's bench on the patched RTL without the define, where ``CAPS``
+must read 0x0022.
+
+ECO stage
+---------
+
+The stage (``flow/srad_top/eco2_edit.tcl``) starts from the base revision's
+final top database and uses only spare and tie cells that are already in
+it: no cell is added, removed, moved or resized, and fill stays as it is.
+The change is the resynthesised patched RTL's, mapped by hand. One decode
+of a read addressed to 0x13 is shared by three read-data bits: bit 4 is
+cleared (an AND with the term's complement), bits 5 and 8 are set (an OR).
+Each data gate joins its bit at the net ahead of that bit's delay chain, so
+the chain that holds ``ring_clk``'s 300 ps of hold uncertainty serves the
+new term too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - spares
+     - role
+   * - two NOR2, two AND2, two NAND2, one NOR2
+     - clusters 029, 041, 020, 012
+     - decode of ``serve_addr`` = 0x13 from the address registers'
+       inverted outputs
+   * - NAND2, NAND2, OR2, NOR2
+     - clusters 029, 041, 020
+     - a read's data word served here (``ring_in_valid``, ``expect_data``,
+       ``serve``, not ``serve_write``, out of ``ring_rst_n``)
+   * - AND2, INV
+     - cluster 012
+     - the term and its complement
+   * - six hold buffers on each bit's term (HB1, HB4 alternating)
+     - clusters 009 to 012, 020, 029 to 032, 041
+     - hold at FF on ``ring_clk``
+   * - AND2 (bit 4), OR2 (bits 5 and 8)
+     - clusters 020, 012, 041
+     - join the term ahead of each bit's delay chain
+
+The base's delay chains ahead of these three bits are only two and three
+cells long, so the term needs hold buffers of its own. The stage adds them
+one at a time on the term alone, between the term and the bit's data gate,
+until the bit's estimated hold at FF meets the flow's margin and an
+allowance of 45 ps for the route. The 34 spares lie in ten clusters, from 9.8 to
+76.6 um from the nearest read-data register: the decode and the data gates
+in the four nearest, and the hold buffers of bit 5 along the channel
+between ``u_iter0`` and ``u_iter1``. The 60 changed nets (34 new, 16
+that gained or lost a pin, and the ten clusters' tie nets) are routed on M2
+to M7 in a session that holds every other net as special wiring, with the
+clock rule's keep-outs, as in ECO 1, and spliced into the edit's DEF. The
+top's own final stage then writes the final layout. The partitions are
+untouched.
+
+Sign-off
+--------
+
+The ECO'd top is the level ``srad_top_x2_fast_eco2`` in
+``build/srad_top_x2_fast_eco2``, signed off by
+``signoff/srad_top_x2_fast_eco2.toml``. That configuration includes the
+fast grade's locked limits and power sources, and its bump list is the base
+revision's. ``files.synth`` is the resynthesised patched RTL, which
+equivalence compares the ECO'd netlist with. ``[frozen]`` keeps the ports,
+pins, pin order, outline, base layers (every cell in its place, fill too)
+and the clock tree, and the wires of M8, M9 and their vias. The goals hold
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at
+0 and ``nets_rerouted`` at the trial's 60. Its faults are ones that its own
+checks catch: the grade on a wrong bit and the revision left at 1 (the
+bench), a spare input left on its tie net (equivalence), a spare moved by a
+site (``[frozen]``), and a patch that sets the grade without the define
+(the bench at the default grade). The DRC sample must include every window
+that holds a used spare or a rerouted net (``make drc-windows-eco2``).

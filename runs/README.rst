@@ -23,7 +23,8 @@ Table of runs
 
 Partition runs are I01 to I19 and top runs carry a ``T-`` prefix. The
 two-lane derivative's runs carry a ``D-`` prefix, the runs of ECO 1 an
-``E`` and those of the fast grade an ``F-``. The source
+``E`` and those of the fast grade an ``F-``, the fast grade's revision with spare
+cells an ``S-`` and ECO 2 an ``M-``. The source
 column tells where the slack comes from: ``place`` is the flow's own timing
 after placement with an ideal clock, ``tree`` the flow's own after the clock
 tree, ``route`` the flow's own on its extraction of the routed layout,
@@ -893,6 +894,105 @@ views, so its figures are estimates too.
      - 0
      - 59.0%
      - 34,455 / 19,502 placed
+   * - S-I01
+     - iter fast
+     - spare cells, 64 clusters on a 12.35 um pitch, counted in the 54%
+     - GDS
+     - route
+     - +39.1
+     - 0
+     - +10.2 FF
+     - \-
+     - 0
+     - 55.8% placed
+     - 34,781 placed
+   * - S-D01
+     - iter fast
+     - scratch build, S-I01's core without spares
+     - GDS
+     - route
+     - +40.0
+     - 0
+     - +10.2 FF
+     - \-
+     - 0
+     - \-
+     - n/r
+   * - S-T01
+     - top fast
+     - S-I01's views, 58 spare clusters along the strips; ``VDD_SRAD``
+       estimate 2.377% over the 2.3% trigger
+     - placement
+     - place
+     - +40.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - S 354.24
+     - 12,365 placed
+   * - S-T02
+     - top fast
+     - mesh rails at widths of their own: partitions cut off in the grid
+       stage
+     - grid
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - S 354.24
+     - \-
+   * - S-T03
+     - top fast
+     - a fourth ``VDD_SRAD`` bump over each partition: estimate 2.284%
+     - placement
+     - place
+     - +40.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - S 354.24
+     - 12,365 placed
+   * - S-T04
+     - top fast
+     - one spare flip-flop on each clock (``ring_clk`` in cluster 042)
+     - GDS
+     - flat
+     - +39.1
+     - 0
+     - +10.2 FF
+     - 34 on 30 edges
+     - 0
+     - 12.8% rows full
+     - 21,100 placed
+   * - S-S01
+     - iter fast
+     - sign-off with ``--record`` at commit 7751117: ``SIGNOFF PASS``
+     - GDS
+     - sign-off
+     - +46.5
+     - 0
+     - +10.1 FF
+     - \-
+     - 0
+     - \-
+     - 34,781 placed
+   * - S-S01
+     - top fast
+     - sign-off with ``--record`` at commit 7751117: ``SIGNOFF PASS``, own
+       checks and level check pass
+     - GDS
+     - sign-off
+     - +62.8
+     - 0
+     - +14.9 FF
+     - \-
+     - 0
+     - 12.8% rows full
+     - 21,100 placed
 
 Notes on the columns:
 
@@ -939,6 +1039,8 @@ Records
 - `ECO 1, the capability register <eco1.rst>`_ (E01 to E07)
 - `Fast grade, the two-lane derivative at 1.1 GHz <fast_grade.rst>`_
   (F-TRADE, F-I01, F-T01 to F-T03, F-S01, F-R01)
+- `Fast grade with spare cells and ECO 2 <fast_spares.rst>`_ (S-I01, S-D01,
+  S-T01 to S-T04, S-S01, M-E01, M-S01)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)
