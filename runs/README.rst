@@ -16,7 +16,10 @@ The pictures in ``img/`` are those of the flow's picture stages
 (``build/srad_iter/routed.png`` and the like) from the runs I19 and T-H13,
 reduced to 8-bit colour and at most 1,000 pixels a side. Those named
 ``*_x2_*`` are the derivative's, from runs D-I02 and D-T02, and those named
-``*_x2_fast_*`` the fast grade's, from runs F-I01 and F-T02.
+``*_x2_fast_*`` the fast grade's release 1.4, from runs S-I01 and S-T04,
+with ECO 2's area (``make srad_top-eco2-area-picture-x2_fast``) and the
+small top from the ECO'd top of M-S01. Release 1.3's pictures are those of
+commit 61582dc.
 
 Table of runs
 -------------

@@ -261,6 +261,9 @@ router violation::
      - +354.4 ps
      - the same
 
+.. image:: img/srad_top_x2_fast_eco2_area.png
+   :alt: ECO 2's area between the west leg and the inner strip, the used spares and changed nets highlighted
+
 These are the flow's own timing of the changed paths on the ECO's
 extraction, the same in both modes (``make srad_top-eco2-x2_fast`` writes
 them to ``build/srad_top_x2_fast_eco2/eco2_timing``). The base's delay
