@@ -1,4 +1,4 @@
-# Own checks: power intent, power cycle, scan shift and reset, included by the Makefile
+# Own checks: power intent, power cycle, scan shift, reset and reset crossings, included by the Makefile
 
 include tools/sim.mk
 
@@ -20,7 +20,7 @@ CHECK_INPUTS := $(CHECK_CELLS) $(CHECK_TOP_FROM_DB)
 
 CHECK_TARGETS := checks check-upf check-power-cycle check-power-cycle-rtl check-scan-shift \
   check-scan-shift-iter check-scan-shift-top check-reset-x check-reset-x-rtl \
-  check-reset-x-netlist checks-bad check-upf-bad check-power-cycle-bad check-scan-shift-bad \
+  check-reset-x-netlist check-reset-cross checks-bad check-upf-bad check-power-cycle-bad check-scan-shift-bad \
   check-reset-x-bad check-floorplan-iter check-floorplan-top spares-bad spare-plant
 .PHONY: $(CHECK_TARGETS)
 $(CHECK_TARGETS) $(CHECK_DIR)/srad_top/5_place.v: FLOW_THREADS := $(CHECK_THREADS)
@@ -71,6 +71,13 @@ check-reset-x-rtl:
 
 check-reset-x-netlist: $(CHECK_INPUTS)
 	@bash tests/reset_x/run.sh netlist
+
+# Reset crossings at RTL, run by CI for every product. The fast grade's RTL
+# is the patched copy that TOP_SOURCES makes.
+check-reset-cross: $(TOP_SOURCES)
+	@bash tests/reset_cross/run.sh rtl
+
+ci: check-reset-cross
 
 # Every check on the netlists, each run to its end
 checks: $(CHECK_INPUTS)
