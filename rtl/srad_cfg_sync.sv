@@ -45,6 +45,7 @@ module srad_cfg_sync (
 );
 
   localparam int CONFIG_BITS = 104;
+  localparam logic [15:0] RESET_MARK = 16'hA5C3;
 
   typedef enum logic [1:0] {
     COMMIT_IDLE    = 2'd0,
@@ -53,23 +54,45 @@ module srad_cfg_sync (
     COMMIT_RELEASE = 2'd3
   } commit_state_t;
 
+  // Reset handshakes
+  logic                   ring_ready;
+  logic                   ring_clear_req;
+  logic                   ring_clear_ack;
+  logic                   ring_clear_ack_ring;
+  logic                   ring_clear_clk;
+  logic                   clk_ready;
+  logic                   clk_clear_req;
+  logic                   clk_clear_ack;
+  logic                   clk_clear_ack_clk;
+  logic                   clk_clear_ring;
+  logic                   ring_cleared;
+  logic                   clk_cleared;
+  logic                   ring_may_start;
+  logic                   clk_may_serve;
+
+  // Commit handshake
   commit_state_t          commit_state;
   logic                   commit_pending;
+  logic                   commit_start;
   logic                   commit_req;
   logic                   commit_ack_ring;
   logic                   commit_req_clk;
   logic                   commit_ack;
-  logic [1:0]             request_filled;
   logic                   request_armed;
   logic [CONFIG_BITS-1:0] shadow_set;
   logic [CONFIG_BITS-1:0] hold_set;
   logic [CONFIG_BITS-1:0] committed_set;
   logic [CONFIG_BITS-1:0] reset_set;
 
+  // Status handshake
   logic                   status_req;
   logic                   status_ack_ring;
   logic                   status_req_clk;
   logic                   status_ack;
+  logic                   status_armed;
+  logic                   status_serve;
+  logic [15:0]            reset_mark;
+  logic                   events_valid;
   logic                   frame_error_pending;
   logic                   abandoned_pending;
   logic [15:0]            hold_scale_meas;
@@ -88,8 +111,9 @@ module srad_cfg_sync (
           cfg_box_x1, cfg_box_y0, cfg_box_y1, cfg_box_z0, cfg_box_z1} = committed_set;
 
   // Synchronise the handshake bits
-  // The acknowledges reset to 1 on the ring side, so after ring_rst_n no new
-  // handshake starts until the clk side is seen idle.
+  // The acknowledges reset to 1 on the side that waits for them, so that a
+  // side out of its reset sees the other side's acknowledge low before it
+  // starts a handshake.
   srad_sync #(.RESET_VALUE(1'b1)) u_sync_commit_ack (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
@@ -125,18 +149,108 @@ module srad_cfg_sync (
     .sync_out (powered)
   );
 
-  // Run the commit handshake, ring side
-  // A commit written while one is in flight waits and then takes the shadow
-  // set as it is when the hold register loads.
+  srad_sync #(.RESET_VALUE(1'b1)) u_sync_ring_clear_ack (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .async_in (ring_clear_ack),
+    .sync_out (ring_clear_ack_ring)
+  );
+
+  srad_sync #(.RESET_VALUE(1'b0)) u_sync_ring_clear_req (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (ring_clear_req),
+    .sync_out (ring_clear_clk)
+  );
+
+  srad_sync #(.RESET_VALUE(1'b1)) u_sync_clk_clear_ack (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (clk_clear_ack),
+    .sync_out (clk_clear_ack_clk)
+  );
+
+  srad_sync #(.RESET_VALUE(1'b0)) u_sync_clk_clear_req (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .async_in (clk_clear_req),
+    .sync_out (clk_clear_ring)
+  );
+
+  // Clear the other side after a reset, ring side
+  // A side out of its reset takes part in no transfer until the other side
+  // has cleared its halves of both handshakes. The request is raised only
+  // after the acknowledge was seen low, so the acknowledge that ends it
+  // comes from an edge at which the other side cleared, never from a state
+  // that the other side held at power-on.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      ring_ready     <= 1'b0;
+      ring_clear_req <= 1'b0;
+    end else if (!ring_ready) begin
+      if (!ring_clear_req && !ring_clear_ack_ring) begin
+        ring_clear_req <= 1'b1;
+      end else if (ring_clear_req && ring_clear_ack_ring) begin
+        ring_clear_req <= 1'b0;
+        ring_ready     <= 1'b1;
+      end
+    end
+  end
+
+  // Answer a clear from the clk side, ring side
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      clk_clear_ack <= 1'b0;
+    else
+      clk_clear_ack <= clk_clear_ring;
+  end
+
+  assign ring_cleared   = clk_clear_ring && !clk_clear_ack;
+  assign ring_may_start = ring_ready && !clk_clear_ring;
+
+  // Clear the other side after a reset, clk side
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clk_ready     <= 1'b0;
+      clk_clear_req <= 1'b0;
+    end else if (!clk_ready) begin
+      if (!clk_clear_req && !clk_clear_ack_clk) begin
+        clk_clear_req <= 1'b1;
+      end else if (clk_clear_req && clk_clear_ack_clk) begin
+        clk_clear_req <= 1'b0;
+        clk_ready     <= 1'b1;
+      end
+    end
+  end
+
+  // Answer a clear from the ring side, clk side
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ring_clear_ack <= 1'b0;
+    else
+      ring_clear_ack <= ring_clear_clk;
+  end
+
+  assign clk_cleared   = ring_clear_clk && !ring_clear_ack;
+  assign clk_may_serve = clk_ready && !ring_clear_clk;
+
+  // Run the commit handshake, ring side
+  // A commit written while one is in flight waits and then takes the shadow
+  // set as it is when the hold register loads. A clear from the clk side
+  // drops the commit that is pending or in flight, so that a state held
+  // since power-on never reaches the clk side.
+  assign commit_start = commit_state == COMMIT_IDLE && commit_pending && !commit_ack_ring &&
+                        ring_may_start && !ring_cleared;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n || ring_cleared) begin
       commit_state   <= COMMIT_IDLE;
       commit_pending <= 1'b0;
       commit_req     <= 1'b0;
     end else begin
       case (commit_state)
         COMMIT_IDLE: begin
-          if (commit_pending && !commit_ack_ring)
+          if (commit_start)
             commit_state <= COMMIT_SETTLE;
         end
         COMMIT_SETTLE: begin
@@ -157,7 +271,7 @@ module srad_cfg_sync (
 
       if (commit_request)
         commit_pending <= 1'b1;
-      else if (commit_state == COMMIT_IDLE && !commit_ack_ring)
+      else if (commit_start)
         commit_pending <= 1'b0;
     end
   end
@@ -166,41 +280,39 @@ module srad_cfg_sync (
   // No reset, so a ring_rst_n in mid-commit can never change what the clk
   // side is copying.
   always_ff @(posedge ring_clk) begin
-    if (commit_state == COMMIT_IDLE && commit_pending && !commit_ack_ring)
+    if (commit_start)
       hold_set <= shadow_set;
   end
 
   assign commit_busy = commit_pending || commit_state != COMMIT_IDLE;
 
   // Take the committed set, clk side
-  // For two cycles after rst_n the request synchroniser still shows its
-  // reset value, so request_filled marks the first sample of the ring side.
-  // A commit is copied only once such a sample has shown the request low.
-  // A request already high when rst_n ended, from a commit in flight or from
-  // a ring side not yet out of its own reset, is acknowledged without the
-  // copy, so the ring side's handshake still completes.
+  // A commit is copied only once the request has been seen low since the
+  // last reset or clear. A request that is high before that is acknowledged
+  // without the copy, so the ring side's handshake still completes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_filled <= '0;
-      request_armed  <= 1'b0;
-      committed_set  <= reset_set;
-      commit_ack     <= 1'b0;
-    end else begin
-      request_filled <= {request_filled[0], 1'b1};
-      if (request_filled[1]) begin
-        if (!commit_req_clk) begin
-          request_armed <= 1'b1;
-          commit_ack    <= 1'b0;
-        end else if (!commit_ack) begin
-          commit_ack <= 1'b1;
-          if (request_armed)
-            committed_set <= hold_set;
-        end
+      request_armed <= 1'b0;
+      committed_set <= reset_set;
+      commit_ack    <= 1'b0;
+    end else if (clk_cleared) begin
+      request_armed <= 1'b0;
+      commit_ack    <= 1'b0;
+    end else if (clk_may_serve) begin
+      if (!commit_req_clk) begin
+        request_armed <= 1'b1;
+        commit_ack    <= 1'b0;
+      end else if (!commit_ack) begin
+        commit_ack <= 1'b1;
+        if (request_armed)
+          committed_set <= hold_set;
       end
     end
   end
 
   // Poll the status, ring side
+  // The hold register cannot move while a clear is under way, so a copy at
+  // the clearing edge still takes a whole word.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       status_req       <= 1'b0;
@@ -211,44 +323,69 @@ module srad_cfg_sync (
     end else begin
       frame_error_seen <= 1'b0;
       abandoned_seen   <= 1'b0;
-      if (!status_req && !status_ack_ring) begin
-        status_req <= 1'b1;
-      end else if (status_req && status_ack_ring) begin
+      if (status_req && status_ack_ring) begin
         status_req       <= 1'b0;
         ring_scale_meas  <= hold_scale_meas;
         ring_volumes     <= hold_volumes;
         frame_error_seen <= hold_frame_error;
         abandoned_seen   <= hold_abandoned;
+      end else if (!status_req && !status_ack_ring && ring_may_start && !ring_cleared) begin
+        status_req <= 1'b1;
+      end else if (ring_cleared) begin
+        status_req <= 1'b0;
       end
     end
   end
 
-  // Collect events until the next status transfer
+  // Mark the clk domain as reset
+  // At power-on the mark holds a random value, so events that a clk domain
+  // not yet reset raises are dropped, even when the ring side has been reset
+  // and polls. A random mark matches once in 65,536 power-ups.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
+      reset_mark <= RESET_MARK;
+  end
+
+  assign events_valid = reset_mark == RESET_MARK;
+
+  // Collect events until the next status transfer
+  // The hold register loads only at an armed acknowledge. A request that is
+  // high before the side is armed is acknowledged without the load, so the
+  // ring side's handshake completes on the word it may already be copying.
+  assign status_serve = clk_may_serve && status_req_clk && !status_ack && status_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clk_cleared) begin
       status_ack          <= 1'b0;
+      status_armed        <= 1'b0;
       frame_error_pending <= 1'b0;
       abandoned_pending   <= 1'b0;
-    end else if (status_req_clk && !status_ack) begin
+    end else if (status_serve) begin
       status_ack          <= 1'b1;
       frame_error_pending <= 1'b0;
       abandoned_pending   <= 1'b0;
     end else begin
-      frame_error_pending <= frame_error_pending || frame_error_event;
-      abandoned_pending   <= abandoned_pending || abandoned_event;
-      if (!status_req_clk && status_ack)
-        status_ack <= 1'b0;
+      frame_error_pending <= frame_error_pending || (frame_error_event && events_valid);
+      abandoned_pending   <= abandoned_pending || (abandoned_event && events_valid);
+      if (clk_may_serve) begin
+        if (!status_req_clk) begin
+          status_armed <= 1'b1;
+          status_ack   <= 1'b0;
+        end else if (!status_ack) begin
+          status_ack <= 1'b1;
+        end
+      end
     end
   end
 
   // Hold the status for the ring side
   // No reset, so an rst_n while the ring side copies cannot hand it a mix.
   always_ff @(posedge clk) begin
-    if (status_req_clk && !status_ack) begin
+    if (status_serve) begin
       hold_scale_meas  <= scale_meas;
       hold_volumes     <= volumes;
-      hold_frame_error <= frame_error_pending || frame_error_event;
-      hold_abandoned   <= abandoned_pending || abandoned_event;
+      hold_frame_error <= frame_error_pending || (frame_error_event && events_valid);
+      hold_abandoned   <= abandoned_pending || (abandoned_event && events_valid);
     end
   end
 

@@ -133,13 +133,13 @@ reason = "the power controller's handshake is asynchronous and passes srad_sync 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_sync.commit_req", "u_cfg_sync.commit_ack", "u_cfg_sync.status_req", "u_cfg_sync.status_ack", "u_pwr_seq.pwr_ack_q"]
-reason = "the commit and status handshakes between ring_clk and clk are four-phase and pass srad_sync on each side; STATUS.POWERED is a level that passes srad_sync into ring_clk"
+from = ["u_cfg_sync.commit_req", "u_cfg_sync.commit_ack", "u_cfg_sync.status_req", "u_cfg_sync.status_ack", "u_cfg_sync.ring_clear_req", "u_cfg_sync.ring_clear_ack", "u_cfg_sync.clk_clear_req", "u_cfg_sync.clk_clear_ack", "u_pwr_seq.pwr_ack_q"]
+reason = "the commit, status and clear handshakes between ring_clk and clk are four-phase and pass srad_sync on each side; STATUS.POWERED is a level that passes srad_sync into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.hold_set", "u_cfg_sync.hold_scale_meas", "u_cfg_sync.hold_volumes", "u_cfg_sync.hold_frame_error", "u_cfg_sync.hold_abandoned"]
-reason = "held configuration and status words, stable from before their handshake's request until after its acknowledge, taken only under the synchronised request"
+reason = "held configuration and status words, taken only under the other side's synchronised request or acknowledge; the configuration word loads one ring_clk cycle before its request and holds until the acknowledge is seen, the status word loads with its acknowledge and holds until the ring side has copied it and raised its next request; after either reset the side that was reset loads nothing until the other side has cleared its half of the handshake"
 
 [[allow]]
 what = "unread_input"

@@ -11,7 +11,7 @@ suffix=${FLOW_PRODUCT:+_$FLOW_PRODUCT}
 checks=${CHECK_DIR:-build/checks$suffix}
 out=$checks/reset_cross/$variant
 rtl=${CHECK_RTL_DIR:-rtl}
-seeds=8
+seeds=${RESET_CROSS_SEEDS:-16}
 start=$SECONDS
 
 verdict() {
