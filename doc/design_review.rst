@@ -496,3 +496,48 @@ own checks and run records, and the method of ECO 1.
        staging SRAMs, where 3.0 um of row is left.
      - the top's spare-cell list and the own floorplan check (at most
        23.8 um between clusters along a strip; ``make spares-bad``)
+
+Reset crossings
+---------------
+
+The crossings of releases 1.0 to 1.4 broke the reset rules in the cases
+below, each a legal input. The clear handshake of the specification's
+section "Resets" answers them in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RC-1
+     - high
+     - ``rst_n`` alone at power-on, ``ring_rst_n`` 0 to 30 ``ring_clk``
+       cycles later: the ``clk`` side copies a commit that the ring side
+       raises from its power-on state, and the volume runs with a random
+       set (``PLANES`` 235 from one start, so the volume never completes).
+     - After ``rst_n`` the ``clk`` side clears the ring side's commit and
+       status halves and takes no transfer until that is acknowledged.
+     - ``make check-reset-cross``, case ``clk`` (16 random starts)
+   * - RC-2
+     - high
+     - ``ring_rst_n`` alone at power-on, ``rst_n`` up to 30 ``ring_clk``
+       cycles later: the ring side sets ``FRAME_ERR`` and ``ABANDONED`` from
+       the ``clk`` side's power-on pending bits and hold register, or from
+       an event that the ``clk`` domain raises before its reset.
+     - After ``ring_rst_n`` the ring side clears the ``clk`` side's halves,
+       and events pass only once ``rst_n`` has written the 16-bit mark.
+     - ``make check-reset-cross``, case ``ring`` (16 random starts)
+   * - RC-3
+     - high
+     - ``rst_n`` 18 to 21 ns after the status acknowledge rises: the ``clk``
+       side acknowledges the same request again and reloads the status
+       hold register while the ring side copies it, so ``SCALE_MEAS`` or
+       ``VOLUMES`` can take a mix of two counts.
+     - The status side loads the hold register only at an acknowledge that
+       follows a request seen low, and not before the clear has ended.
+     - ``make check-reset-cross``, case ``status`` (``rst_n`` in each of 35
+       ``clk`` cycles of a transfer)

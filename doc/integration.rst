@@ -682,14 +682,17 @@ is low.
      - The sequencer goes to OFF (rail dropped, clamps closed, partition
        clocks stopped). Staging is emptied, framing closed, the committed
        configuration returns to its reset values, the measured scale and
-       ``VOLUMES`` are cleared and pending status events are dropped.
+       ``VOLUMES`` are cleared and pending status events are dropped. Once
+       it ends, the ring side of the crossings is cleared, which drops a
+       commit that has not yet landed.
      - The ring node keeps forwarding and serving, and the shadow registers
        keep what was written.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (40 ns)
      - The shadow registers and sticky status bits return to their reset
        values, the ring output goes idle, and the ring side of a commit in
-       flight is abandoned.
+       flight is abandoned. Once it ends, the ``clk`` side of the crossings
+       is cleared, which drops the status events not yet transferred.
      - The ``clk`` domain keeps processing volumes with its committed set.
    * - partition reset (inside the block)
      - 16 ``clk`` cycles, issued by the sequencer
@@ -701,7 +704,9 @@ The sequencer and the registers of ``s_axis_tready`` and ``m_axis_tvalid``
 take the ``rst_n`` pin itself and answer at its first edge. The rest of the
 ``clk`` domain resets one edge later from a registered copy. After ``rst_n``
 the committed set is back at its reset values. Commit the configuration
-again before the next volume, and expect the power-up sequence described in
+again before the next volume, with the commit's data word at least 3
+``ring_clk`` cycles after ``rst_n`` ends, since an earlier one can be
+dropped, and expect the power-up sequence described in
 "Power controller handshake". What each port shows during the resets is
 in the interface description, section "Ports during resets, power-down and
 test". How a commit meets the resets is in the specification, section

@@ -894,18 +894,28 @@ handshake that carries it.
        ``srad_sync``.
      - The hold register loads only while the request is low and the
        acknowledge is seen low, and has no reset, so ``ring_rst_n`` cannot
-       change it while the ``clk`` side copies. The ring side's acknowledge
-       synchroniser resets to 1, so after ``ring_rst_n`` nothing loads until
-       the ``clk`` side is seen idle.
+       change it while the ``clk`` side copies. After either reset no commit
+       starts or is copied until the clear handshake has ended, and the
+       ``clk`` side copies only after it has seen the request low.
    * - status, ``clk`` to ``ring_clk`` (``SCALE_MEAS``, ``VOLUMES``, events)
      - The ring side polls with a four-phase handshake. The ``clk`` side
        loads a hold register when it sees the request high and its
        acknowledge low, and the ring side copies it when it sees the
        acknowledge.
-     - The hold register has no reset and changes only before the
-       acknowledge rises. Events are kept as pending bits until a transfer
-       takes them, so none is lost, and the ring side sets the sticky bits
+     - The hold register has no reset and loads only at an acknowledge that
+       follows a request seen low since the last reset or clear, so it
+       cannot change between an acknowledge and the ring side's copy, and
+       never while a clear is under way. Events are kept as pending bits
+       until a transfer takes them, and the ring side sets the sticky bits
        from them.
+   * - clear, each way (after ``rst_n`` and after ``ring_rst_n``)
+     - Four-phase request and acknowledge through ``srad_sync``. The side
+       that was reset raises the request, and the other side clears and
+       acknowledges at the first edge that shows it.
+     - Single bits. The acknowledge's synchroniser resets to 1 and the
+       request rises only after a sample of it low, so the acknowledge that
+       ends the handshake comes from a clearing edge and never from a
+       power-on state.
    * - ``POWERED``
      - ``pm_pwr_ack`` through ``srad_sync`` on ``ring_clk``
      - single bit
@@ -1100,13 +1110,16 @@ alone.
      - Sequencer to OFF (rail dropped, clamps closed, partition clocks
        stopped), staging emptied, framing closed, committed configuration to
        its reset values, measured scale and ``VOLUMES`` cleared, pending
-       status events dropped. The ring node keeps running.
+       status events dropped. The ring side of the crossings is then
+       cleared. The ring node keeps running.
    * - ``ring_rst_n``
      - the ring node and the ``ring_clk`` side of the crossings
      - 4 ``ring_clk`` cycles
      - Shadow registers and sticky status bits to their reset values, ring
        output idle, the ring side of a commit in flight abandoned. The
-       ``clk`` domain keeps processing volumes with its committed set.
+       ``clk`` side of the crossings is then cleared, which drops its
+       pending status events. The ``clk`` domain keeps processing volumes
+       with its committed set.
    * - partition reset
      - every flip-flop of the four partitions that has a reset
      - 16 ``clk`` cycles, by the sequencer
@@ -1118,24 +1131,58 @@ answer at once. The rest of the ``clk`` domain resets one edge later, from
 the registered copy. Every flip-flop with a reset clears in
 one edge, so four cycles clear the domain with two to spare. The two hold
 registers of the crossings have no reset on purpose (see "Clock-domain
-crossings"). Four ``ring_clk`` cycles (40 ns) are far longer than the ``clk``
-side needs to answer or drop a request that was in flight. The partitions
-also reset in one edge, so their 16 cycles leave a wide margin.
+crossings"). The partitions also reset in one edge, so their 16 cycles
+leave a wide margin.
+
+Each reset ends with a clear handshake across the crossings, so that
+neither domain takes a transfer from the other while that one still holds
+a state from before the reset or from power-on. Out of its reset, a side
+raises a clear request once it has seen the other side's clear acknowledge
+low. At the first edge that shows the request, the other side clears its
+halves of the commit and status handshakes and raises the acknowledge.
+The side that was reset takes part in no transfer until the acknowledge
+has come back, and the other side starts none while the request is up.
+The handshake runs after the reset, so it sets no reset length. At the
+rated clocks it takes these times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - the other side clears
+     - transfers start again
+   * - ``rst_n`` ends
+     - ring side within 3 ``ring_clk`` cycles: a pending or running commit
+       and the status request are dropped
+     - within 6 ``ring_clk`` cycles
+   * - ``ring_rst_n`` ends
+     - ``clk`` side 2 to 3 ``ring_clk`` cycles later: acknowledges and
+       pending status events are dropped
+     - 6 ``ring_clk`` cycles later
+
+The events that reach the status bits are also gated by a 16-bit mark that
+``rst_n`` writes. A ``clk`` domain that has not been reset since power-on
+passes no event, even when the ring side has been reset and polls. A random
+mark matches once in 65,536 power-ups.
 
 A commit meets the resets as follows:
 
-- After ``rst_n`` ends, the ``clk`` side takes a commit only once it has
-  sampled the synchronised request low, so a request that was already high
-  when ``rst_n`` ended (or a random state at power-on) is never taken for a
-  new commit. Such a request is acknowledged without the copy, so the ring
-  side's handshake completes and ``COMMIT_BUSY`` clears. A commit in flight
-  during ``rst_n`` therefore either lands whole after the reset or leaves the
-  reset values in place, and you must commit again after ``rst_n``.
+- ``rst_n`` returns the committed set to its reset values. A commit that
+  was pending or in flight when the ring side cleared is dropped, as is one
+  whose data word reaches the ring node within 3 ``ring_clk`` cycles after
+  ``rst_n`` ends, and ``COMMIT_BUSY`` clears. A commit written later lands.
+  A state that the ring side held at power-on is never taken, so you must
+  commit again after ``rst_n``.
+- After the clear, the ``clk`` side takes a commit only once it has sampled
+  the synchronised request low. A request that is high before that is
+  acknowledged without the copy, so the ring side's handshake completes.
 - A ``ring_rst_n`` during a commit leaves the ``clk`` domain with either the
   set from before the commit or the new one, never a mix of the two, because
-  the hold register has no reset. After ``ring_rst_n``, ``SCALE_MEAS`` and
-  ``VOLUMES`` read 0 until the next status transfer, and a request presented
-  in the first ``ring_clk`` cycle after the reset is served.
+  the hold register has no reset. A commit written after ``ring_rst_n``
+  waits until the clear has ended and then lands. After ``ring_rst_n``,
+  ``SCALE_MEAS`` and ``VOLUMES`` read 0 until the next status transfer, and a
+  ring request presented in the first ``ring_clk`` cycle after the reset is
+  served.
 
 ``rst_n`` puts the sequencer in OFF, so the partitions are powered again
 through the whole sequence. No port accepts a transfer while the logic behind
