@@ -7,37 +7,54 @@ SHELL := /bin/bash
 # derivative with PRODUCT=x2, or its fast grade at 1.1 GHz with
 # PRODUCT=x2_fast. Each builds in folders of its own and has its own
 # sign-off configurations. The fast grade takes the derivative's settings
-# and then its own, its own constraints, and the RTL with ECO 1's patches,
-# synthesised whole. Its top then takes ECO 2 (flow/eco2.mk) by metal
-# alone, on the spare cells that its layouts carry.
+# and then its own, and its own constraints.
+#
+# Each product's top is synthesised whole from the RTL of its register-map
+# revision: rtl/ with the patches eco/*.eco1.patch (revision 1, CAPS
+# 0x0011 and 0x0012), and for the fast grade with eco/*.eco2.patch after
+# them, at SRAD_GRADE=1 (revision 2, CAPS 0x0122). TOP_REVISION names the
+# copy in build/ that eco/apply.sh makes, and TOP_DEFINES the top's
+# defines. The partitions take rtl/ as it stands and SRAD_DEFINES.
 PRODUCT ?=
 PRODUCT_SETTINGS := $(PRODUCT)
 SDC_ITER := constraints/srad_iter
 SDC_TOP := constraints/srad_top
+TOP_REVISION := eco1
+TOP_PERIOD_NS := 1.0
 ifeq ($(PRODUCT),)
 SRAD_DEFINES :=
+TOP_CAPS := 0x0011
 else ifeq ($(PRODUCT),x2)
 SRAD_DEFINES := SRAD_LANES=2
+TOP_CAPS := 0x0012
 CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_ITER_FUNCTION_CHECKS ?= lock,design,bench
 else ifeq ($(PRODUCT),x2_fast)
 SRAD_DEFINES := SRAD_LANES=2
+TOP_REVISION := eco2
+TOP_GRADE := 1
+TOP_CAPS := 0x0122
+TOP_CAPS_DEFAULT := 0x0022
+TOP_PERIOD_NS := 0.909
 PRODUCT_SETTINGS := x2 x2_fast
 SDC_ITER := constraints/srad_iter_x2_fast
 SDC_TOP := constraints/srad_top_x2_fast
-ECO := eco2
-TOP_SOURCES := eco1-sources
-CHECK_RTL_DIR := build/eco1/rtl
-export CHECK_RTL_DIR
 # CI runs the bench once, on the top (the partition's bench is the same
 # run, judged at u_iter0), and the partition through placement with its
 # own checks and equivalence; the release run builds and signs off the rest
 CI_FUNCTION_CHECKS ?= lock,design,bench
 CI_ITER_FUNCTION_CHECKS ?= lock,design
-CI_LAYOUT_TARGETS := ci-flow
+CI_LAYOUT_TARGETS := ci-flow check-caps-default
 else
 $(error PRODUCT must be empty (release 1.0), x2 or x2_fast)
 endif
+TOP_DEFINES := $(strip $(SRAD_DEFINES) $(if $(TOP_GRADE),SRAD_GRADE=$(TOP_GRADE)))
+TOP_SOURCES := sources-$(TOP_REVISION)
+# The fast grade's partition bench runs the top of revision 1
+# (designs/srad_iter_x2_fast.json), so it needs that copy as well
+BENCH_SOURCES := $(sort $(TOP_SOURCES) $(if $(filter x2_fast,$(PRODUCT)),sources-eco1))
+CHECK_RTL_DIR := build/$(TOP_REVISION)/rtl
+export CHECK_RTL_DIR
 PRODUCT_SUFFIX := $(if $(PRODUCT),_$(PRODUCT))
 FLOW_PRODUCT := $(PRODUCT)
 ITER := build/srad_iter$(PRODUCT_SUFFIX)
@@ -227,16 +244,21 @@ clean-srad_iter:
 	  $(ITER)/*.odb $(ITER)/*.def $(ITER)/*.v $(ITER)/*.png $(ITER)/*.txt $(ITER)/*.spef $(ITER)/*.sdc \
 	  $(ITER)/*.gds
 
-# The top level's flow, the hand-off of both levels and ECO 1 on the top.
-# ECO names the ECO that make signoff and make handoff take; ECO= leaves it
-# out, which builds and signs off releases 1.0 and 1.1 as they were released.
-ECO ?= eco1
+# Register-map revisions: copies of the RTL and the bench in build/eco1 and
+# build/eco2 with the patches of eco/ up to that revision applied
+REVISION_TARGETS := sources-eco1 sources-eco2
+.PHONY: $(REVISION_TARGETS)
+
+$(REVISION_TARGETS): sources-%:
+	@$(STAGE) apply build/$*/stamps/apply.stamp "build/$*/rtl/srad_ring_node.sv build/$*/tb/srad_tb.sv" \
+	  "eco/apply.sh $(sort $(wildcard eco/*.patch)) $(wildcard rtl/*.sv) tb/srad_tb.sv" \
+	  bash eco/apply.sh $* build/$*
+
+# The top level's flow and the hand-off of both levels. The ECO stages of
+# releases 1.2 and 1.4 stay in flow/eco1.mk and flow/eco2.mk, outside the
+# build.
 -include flow/srad_top.mk
 -include flow/handoff.mk
--include flow/eco1.mk
-ifeq ($(PRODUCT),x2_fast)
--include flow/eco2.mk
-endif
 
 # Function checks of the sign-off on both levels. Each run gets its own
 # folder, since a run empties the one it writes.
@@ -244,17 +266,11 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_ITER_FUNCTION_CHECKS ?= lock,design,bench,coverage
 SIGNOFF_JOBS ?= 8
 
-ci-function:
+ci-function: $(BENCH_SOURCES)
 	signoff run signoff/srad_top$(PRODUCT_SUFFIX).toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci_srad_top$(PRODUCT_SUFFIX)
 	signoff run signoff/srad_iter$(PRODUCT_SUFFIX).toml --only $(CI_ITER_FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/ci_srad_iter$(PRODUCT_SUFFIX)
-
-# CI: the lock, design and bench checks of the ECO'd derivative's
-# configuration, on the patched RTL and bench
-ci-eco1: eco1-sources
-	signoff run signoff/srad_top_x2_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/ci_srad_top_x2_eco1
 
 # CI: function checks, the partition through placement with its own checks
 # and equivalence, early sign-off of both levels, and the top's floorplan check
@@ -264,7 +280,7 @@ ifneq ($(CI_LAYOUT_TARGETS),)
 CI_TARGETS := $(CI_LAYOUT_TARGETS)
 endif
 
-.PHONY: ci ci-function ci-eco1 signoff
+.PHONY: ci ci-function signoff
 ci: ci-function $(CI_TARGETS)
 
 # The two-lane derivative: any target with -x2 appended, such as
@@ -273,18 +289,18 @@ ci: ci-function $(CI_TARGETS)
 # placement after release 1.0's.
 ifeq ($(PRODUCT),)
 .PHONY: ci-x2
-ci: ci-x2 ci-eco1
+ci: ci-x2
 ci-x2: ci-function $(CI_TARGETS)
 	$(MAKE) PRODUCT=x2 ci
-ci-eco1: ci-x2
 
 %-x2:
 	$(MAKE) PRODUCT=x2 $*
 
 # The fast grade: any target with -x2_fast appended, such as signoff-x2_fast
 # or handoff-x2_fast, runs with PRODUCT=x2_fast. CI runs its lock and
-# design checks, the top's bench, and its partition through placement with
-# its own checks and equivalence, after the derivative's.
+# design checks, the top's bench, CAPS at the default grade, and its
+# partition through placement with its own checks and equivalence, after
+# the derivative's.
 .PHONY: ci-x2_fast
 ci: ci-x2_fast
 ci-x2_fast: ci-x2
@@ -305,29 +321,25 @@ kit-views:
 	  python3 flow/common/macro_lib.py $(KIT_LIB_DIR)/$$macro.lib build/kit/$$macro.lib || exit 1; \
 	done
 
-ci-function ci-eco1 srad_iter-early srad_top-early: kit-views
-ci-function: $(TOP_SOURCES)
+ci-function srad_iter-early srad_top-early: kit-views
 
 # Whole sign-off: every level rebuilt to GDS, the command run on the
-# partition and then the top, the project's own checks and the level check;
-# then the ECO on the top, its sign-off, its own checks and level check; and
-# the hand-off views of the ECO'd top (of the base top with ECO=). Every step
-# runs even after a failure, and the target fails if any of them did.
+# partition and then the top, the project's own checks and the level check,
+# and the hand-off views. Every step runs even after a failure, and the
+# target fails if any of them did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and SIGNOFF_ARGS=--release
 # applies the release bars, which compare the figures with that record.
 SIGNOFF_ARGS ?=
 
-signoff: kit-views srad_iter srad_top
+signoff: kit-views $(BENCH_SOURCES) srad_iter srad_top
 	@status=0; \
 	signoff run signoff/srad_iter$(PRODUCT_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/srad_iter$(PRODUCT_SUFFIX) || status=1; \
 	signoff run signoff/srad_top$(PRODUCT_SUFFIX).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out build/signoff/srad_top$(PRODUCT_SUFFIX) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(if $(TOP_GRADE),$(MAKE) check-caps-default || status=1;) \
 	$(MAKE) levels || status=1; \
-	if [ -n "$(ECO)" ]; then \
-	  $(MAKE) signoff-$(ECO) || status=1; \
-	fi; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

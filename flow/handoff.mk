@@ -121,13 +121,7 @@ handoff-check: handoff-collect handoff-lef handoff-sdc handoff-spares
 handoff-manifest: handoff-check
 	@bash flow/handoff/manifest.sh
 
-# With an ECO named, the hand-off is the ECO'd top's (make handoff-ECO), and
-# ECO= gives the base top's
-ifeq ($(ECO),)
 handoff: handoff-manifest
-else
-handoff: handoff-$(ECO)
-endif
 
 # The read-back on copies with a pin renamed in the abstract, a pin dropped
 # from a timing view, an input budget without its clock latency and, where

@@ -5,14 +5,10 @@ TOP_SDC := $(SDC_TOP).func.sdc
 TOP_SHIFT_SDC := $(SDC_TOP).shift.sdc
 TOP_SETTINGS := $(TOP_FLOW)/settings.tcl $(foreach name,$(PRODUCT_SETTINGS),$(TOP_FLOW)/settings_$(name).tcl)
 
-# Top sources: the partition stays a black box, read from its views. The
-# fast grade takes the copies with ECO 1's patches that TOP_SOURCES makes.
+# Top sources: the copies of the product's register-map revision that
+# TOP_SOURCES makes. The partition stays a black box, read from its views.
 TOP_RTL_FROZEN := rtl/srad_pkg.sv $(filter-out rtl/srad_pkg.sv rtl/srad_iter.sv,$(sort $(wildcard rtl/*.sv)))
-ifeq ($(TOP_SOURCES),)
-TOP_RTL ?= $(TOP_RTL_FROZEN)
-else
-TOP_RTL ?= $(patsubst rtl/%,build/eco1/rtl/%,$(TOP_RTL_FROZEN))
-endif
+TOP_RTL ?= $(patsubst rtl/%,build/$(TOP_REVISION)/rtl/%,$(TOP_RTL_FROZEN))
 TOP_KEEP ?=
 
 # Partition views; set TOP_PARTITION_TARGET empty to use views made elsewhere
@@ -41,7 +37,7 @@ top_pnr = env SRAD_ITER_LEF=$(TOP_PARTITION_LEF) SRAD_ITER_LIB=$(TOP_PARTITION_L
 srad_top-synth: $(TOP_PARTITION_TARGET) $(TOP_SOURCES)
 	@$(STAGE) 1_synth $(TOP)/1_synth.stamp "$(TOP)/synth/srad_top.v" \
 	  "$(COMMON_INPUTS) $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB)" \
-	  env SYNTH_EXTRA_LIBS="$(TOP_PARTITION_LIB)" \
+	  env SRAD_DEFINES="$(TOP_DEFINES)" SYNTH_EXTRA_LIBS="$(TOP_PARTITION_LIB)" \
 	  $(call synth_run,srad_top,$(TOP)/synth,$(TOP_SDC),$(TOP_RTL),$(TOP_KEEP))
 
 srad_top-floorplan: srad_top-synth

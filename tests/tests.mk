@@ -22,8 +22,11 @@ CHECK_TARGETS := checks check-upf check-power-cycle check-power-cycle-rtl check-
   check-scan-shift-iter check-scan-shift-top check-reset-x check-reset-x-rtl \
   check-reset-x-netlist checks-bad check-upf-bad check-power-cycle-bad check-scan-shift-bad \
   check-reset-x-bad check-floorplan-iter check-floorplan-top spares-bad spare-plant
-.PHONY: $(CHECK_TARGETS)
+.PHONY: $(CHECK_TARGETS) check-caps check-caps-default
 $(CHECK_TARGETS) $(CHECK_DIR)/srad_top/5_place.v: FLOW_THREADS := $(CHECK_THREADS)
+
+# The top's RTL runs at its own defines, the fast grade's at SRAD_GRADE=1
+$(CHECK_TARGETS): SRAD_DEFINES := $(TOP_DEFINES)
 
 # Remade whenever the database is newer, and left absent when there is none,
 # which the checks then report
@@ -71,6 +74,20 @@ check-reset-x-rtl:
 
 check-reset-x-netlist: $(CHECK_INPUTS)
 	@bash tests/reset_x/run.sh netlist
+
+# CAPS as the bench reads it on the top's RTL and bench of the product's
+# revision, at the top's defines
+check-caps: $(TOP_SOURCES)
+	@env SRAD_DEFINES="$(TOP_DEFINES)" CAPS_PERIOD_NS=$(TOP_PERIOD_NS) \
+	  bash tests/caps/run.sh build/$(TOP_REVISION) $(CHECK_DIR)/caps $(TOP_CAPS)
+
+# The graded RTL at the default define. The product's bench runs only at
+# its grade, so a patch that set the grade without the define fails here
+# alone.
+check-caps-default: $(TOP_SOURCES)
+	@if [ -z "$(TOP_CAPS_DEFAULT)" ]; then echo "caps: FAIL, product '$(PRODUCT)' has no grade"; exit 1; fi
+	@env SRAD_DEFINES="$(SRAD_DEFINES)" CAPS_PERIOD_NS=$(TOP_PERIOD_NS) \
+	  bash tests/caps/run.sh build/$(TOP_REVISION) $(CHECK_DIR)/caps_default $(TOP_CAPS_DEFAULT)
 
 # Every check on the netlists, each run to its end
 checks: $(CHECK_INPUTS)

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# CAPS runs of the ECO's bench
+# CAPS runs of the bench
 
 # Usage: run.sh SOURCES OUT_DIR EXPECTED, for example
-#   run.sh build/eco2 build/checks_x2_fast_eco2/caps_default 0x0022
+#   run.sh build/eco2 build/checks_x2_fast/caps_default 0x0022
 # Runs the bench runs that read CAPS on the patched RTL and bench in SOURCES,
 # with the defines of SRAD_DEFINES, and passes when every run passes and
 # each of them reads CAPS as EXPECTED.
