@@ -18,7 +18,7 @@
     "rtl/srad_link_tx.sv",
     "rtl/srad_plane_ring.sv",
     "rtl/srad_pwr_seq.sv",
-    "rtl/srad_ring_node.sv",
+    "build/eco1/rtl/srad_ring_node.sv",
     "rtl/srad_scan_gate.sv",
     "rtl/srad_sched.sv",
     "rtl/srad_sram_256x32.sv",
@@ -60,7 +60,7 @@
   "bench": {
     "top": "srad_tb",
     "files": [
-      "tb/srad_tb.sv"
+      "build/eco1/tb/srad_tb.sv"
     ],
     "inc": [],
     "data": [

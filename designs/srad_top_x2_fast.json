@@ -18,7 +18,7 @@
     "rtl/srad_link_tx.sv",
     "rtl/srad_plane_ring.sv",
     "rtl/srad_pwr_seq.sv",
-    "build/eco1/rtl/srad_ring_node.sv",
+    "build/eco2/rtl/srad_ring_node.sv",
     "rtl/srad_scan_gate.sv",
     "rtl/srad_sched.sv",
     "rtl/srad_sram_256x32.sv",
@@ -34,7 +34,8 @@
   ],
   "inc": [],
   "defines": [
-    "SRAD_LANES=2"
+    "SRAD_LANES=2",
+    "SRAD_GRADE=1"
   ],
   "clocks": [
     {
@@ -63,11 +64,12 @@
   "bench": {
     "top": "srad_tb",
     "files": [
-      "build/eco1/tb/srad_tb.sv"
+      "build/eco2/tb/srad_tb.sv"
     ],
     "inc": [],
     "defines": [
-      "SRAD_LANES=2"
+      "SRAD_LANES=2",
+      "SRAD_GRADE=1"
     ],
     "data": [
       "tests/cases"

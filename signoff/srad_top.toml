@@ -186,3 +186,11 @@ name = "boundary_hold_better"
 build = "python3 tests/faults/plant.py boundary-hold"
 command = "make levels-timing"
 says = "levels boundary/func_FF: FAIL"
+
+# CAPS with a wrong lane field reads 0x0012 at one lane. Its two fields
+# swapped read 0x0011 as well, so that fault is planted in the two-lane
+# derivative's configuration.
+[[fault]]
+name = "caps_lanes"
+build = "python3 tests/faults/plant.py caps-lanes"
+fails = "bench"

@@ -192,3 +192,9 @@ name = "boundary_hold_better"
 build = "python3 tests/faults/plant.py --product x2 boundary-hold"
 command = "make PRODUCT=x2 levels-timing"
 says = "levels boundary/func_FF: FAIL"
+
+# CAPS with its two fields swapped reads 0x0021 at two lanes
+[[fault]]
+name = "caps_swapped"
+build = "python3 tests/faults/plant.py caps-swap"
+fails = "bench"

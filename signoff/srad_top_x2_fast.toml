@@ -1,5 +1,5 @@
-# The fast grade: the two-lane derivative at 1.1 GHz, from the RTL with
-# ECO 1's patches, synthesised whole
+# The fast grade: the two-lane derivative at 1.1 GHz, synthesised whole from
+# register-map revision 2 (the patches of ECO 1 and ECO 2) at SRAD_GRADE=1
 include = ["signoff/srad_top_x2_fast.limits.toml", "signoff/srad_top_x2_fast.power.toml"]
 design = "designs/srad_top_x2_fast.json"
 patience = 3
@@ -205,8 +205,22 @@ command = "make PRODUCT=x2_fast check-floorplan-top CHECK_THREADS=1"
 says = "check: FAIL  spare cells clear of every macro's halo"
 needs = ["build/srad_top_x2_fast/5_place.def", "build/srad_iter_x2_fast/views/srad_iter.lef"]
 
-# CAPS with its two fields swapped reads 0x0021 at two lanes
+# CAPS with the grade one bit too high reads 0x0222
 [[fault]]
-name = "caps_swapped"
-build = "python3 tests/faults/plant.py caps-swap"
+name = "caps_grade_bit"
+build = "python3 tests/faults/plant.py caps-grade-bit"
 fails = "bench"
+
+# CAPS with the revision left at 1 reads 0x0112
+[[fault]]
+name = "caps_revision_one"
+build = "python3 tests/faults/plant.py caps-revision-one"
+fails = "bench"
+
+# A patch that sets the grade without the define reads 0x0122 on a 1.0 GHz
+# build, which the bench at SRAD_GRADE=1 cannot see
+[[fault]]
+name = "caps_grade_default"
+build = "python3 tests/faults/plant.py caps-grade-default"
+command = "make PRODUCT=x2_fast check-caps-default CHECK_THREADS=1"
+says = "CAPS read 0x0122, expected 0x0022"
