@@ -37,8 +37,9 @@ the partitions isolated. You bring the block up and run it as follows.
      - Write the configuration registers over the ring (``PLANES``, ``STEP``,
        ``SCALE_INIT``, ``SCHED01``, ``SCHED23``, the region box and
        ``CTRL.FIXED_SCALE``), then write 1 to ``CTRL.COMMIT``.
-     - ``STATUS.COMMIT_BUSY`` clears about ten ``ring_clk`` cycles after the
-       data word of the commit.
+     - ``STATUS.COMMIT_BUSY`` clears nine ``ring_clk`` cycles after the
+       data word of the commit, so a read whose data word comes ten or more
+       cycles later sees 0.
    * - 3
      - Raise ``pm_pwr_req`` while ``pm_rail_good`` is low.
      - ``pm_rail_en`` rises.
@@ -526,6 +527,9 @@ partition takes ``clk`` through a clock gate in the top (``u_icg0`` to
      - 300 ps, 300 ps
      - the ring node and the ring side of the crossings (284 flip-flops)
 
+You may stop ``ring_clk`` while ``STATUS.COMMIT_BUSY`` is 0 and no request is
+on the ring. The ``clk`` domain keeps processing volumes meanwhile.
+
 The block was signed off with 5% early and late derates on all cells and
 wires, 10% on the SRAMs, a ``BUFx2_ASAP7_75t_L`` driving each input and
 10 fF on each output. Check that your drivers and loads are no worse, or
@@ -931,8 +935,8 @@ those of release 1.0. What differs is the size, the bumps and the rate:
      - 157.7 mW, of which 36.6 mW in each partition
      - 121.6 mW, of which 27.7 mW in each partition
    * - sustained rate
-     - 1.96 voxels per cycle, at most 22 stall cycles a plane
-     - 0.996 voxels per cycle, at most 38 stall cycles a plane
+     - 1.918 voxels per cycle, at most 22 stall cycles a plane
+     - 0.964 voxels per cycle, at most 38 stall cycles a plane
 
 The derivative's array puts no bump column over the two channels of the
 south leg. Their clamps and link buffers take ``VDD_AO`` from the M8 and M9
@@ -989,10 +993,10 @@ Fast grade
 
 Release 1.3 adds the fast grade: the two-lane part of release 1.2 (ECO 1
 included, so ``CAPS`` reads 0x0012) implemented again for ``clk`` at
-1.1 GHz (0.909 ns), which gives 2.2 Gvoxels a second. You build it with
-``make srad_iter-x2_fast srad_top-x2_fast`` and get its views with ``make
-handoff-x2_fast`` in ``build/handoff_x2_fast/``, named as above. Its RTL,
-ports, pin rules, modes, supplies, power intent and register map are the
+1.1 GHz (0.909 ns), which gives a peak of 2.2 Gvoxels a second. You build
+it with ``make srad_iter-x2_fast srad_top-x2_fast`` and get its views with
+``make handoff-x2_fast`` in ``build/handoff_x2_fast/``, named as above. Its
+RTL, ports, pin rules, modes, supplies, power intent and register map are the
 derivative's. ``CAPS`` reads 0x0012 on both grades, so your SoC tells a fast
 part from a derivative only by the clock setting that it gives the engine.
 Clocking a derivative part at 1.1 GHz is not signed off.
@@ -1054,8 +1058,8 @@ Clocking a derivative part at 1.1 GHz is not signed off.
 The bump array moves with the partition, 0.27 um taller, so your package's
 bump map for the fast grade is ``power/srad_top_x2_fast.bumps.csv``, not the
 derivative's. On the sustained workload the fast
-grade draws 169.7 mW (TT), 39.5 mW in each partition, and sustains 1.96
-voxels a cycle with at most 22 stall cycles a plane, 2.16 Gvoxels a second
+grade draws 169.7 mW (TT), 39.5 mW in each partition, and sustains 1.918
+voxels a cycle with at most 22 stall cycles a plane, 2.11 Gvoxels a second
 at 1.1 GHz. Its static drop at workload power is 0.104% in the partition and
 2.049% in the top on ``VDD_SRAD``, under the same 0.2% and 2.2% budgets as
 the derivative's, with the same grid, so your package must hold the same
@@ -1163,6 +1167,6 @@ These are the limits that you inherit with the block.
    * - ``LANES`` is 1 in release 1.0.
      - The engine sustains about one voxel per cycle, and the two-lane
        derivative about two. The sustained workload
-       measured 0.996 voxels per cycle with a worst plane of 38 stall cycles,
+       measured a worst plane of 38 stall cycles, so 0.964 voxels per cycle,
        and the input needs only one beat every four cycles. The two-lane
        derivative above sustains two voxels per cycle in a larger L.

@@ -374,7 +374,9 @@ A node that receives a header with ``DONE`` = 0 and ``HOPS`` = 0 serves it: a
 write stores the data word, a read replaces the data word with the register's
 value; either way it sets ``DONE``. A header with ``HOPS`` > 0 and
 ``DONE`` = 0 leaves with ``HOPS`` one less. A header with ``DONE`` = 1 and
-every word that is not part of a request pass unchanged. A write to a
+every word that is not part of a request pass unchanged. A word with ``CMD``
+00 or 11 in the place of a header is a single word, so it passes unchanged
+and the next valid word is taken for a header. A write to a
 read-only or unused address, and a read of an unused one (which returns 0),
 still set ``DONE``.
 
@@ -497,6 +499,8 @@ values on ``rst_n``.
      - lane count, register-map revision and, from revision 2, speed
        grade, with the values of each release in the table below
 
+Bits outside the listed fields read 0, and writes to them are ignored.
+
 An event that arrives in the same ``ring_clk`` cycle as the write of 1 that
 clears its ``STATUS`` bit leaves the bit set. ``SCALE_MEAS``, ``VOLUMES``,
 ``FRAME_ERR`` and ``ABANDONED`` are refreshed from the ``clk`` domain every six
@@ -544,18 +548,19 @@ Writing 1 to ``CTRL.COMMIT`` starts a commit. When no commit is in flight,
 the hold register takes the shadow set two ``ring_clk`` cycles after the data
 word of that write, so every write served before it is committed, the
 ``FIXED_SCALE`` bit of the same write included, and a write in the next
-request is not. The set reaches
-the ``clk`` domain about four ``ring_clk`` cycles after the data word. A read
-of ``STATUS`` in any later request sees ``COMMIT_BUSY`` = 1 until the commit
-has completed, about ten ``ring_clk`` cycles after the data word.
+request is not. At the rated clocks the set reaches the ``clk`` domain 3.2
+to 3.3 ``ring_clk`` cycles after the data word (3.18 to 3.27 with ``clk`` at
+1.1 GHz). A read of ``STATUS`` in any later request sees ``COMMIT_BUSY`` = 1
+until the commit has completed, nine ``ring_clk`` cycles after the data word,
+so a read whose data word comes ten or more cycles after it sees 0.
 
 A ``COMMIT`` written while one is in flight is kept and starts when that one
 completes, with the shadow set as it is then. Any number of ``COMMIT`` writes
 during one commit give one further commit.
 
 The ``clk`` domain takes the snapshot that a volume uses when the volume's
-``tuser`` beat opens it, within a few ``clk`` cycles of the beat's handshake,
-so a commit written after that handshake applies to the next volume. The
+``tuser`` beat opens it, one ``clk`` cycle after the beat's handshake, so a
+commit written after that handshake applies to the next volume. The
 exception is a ``tuser`` beat that cuts a volume short. It opens its volume
 only after the padding, and a commit that lands meanwhile applies to it.
 What the resets do to a commit in flight is in the specification (section

@@ -168,8 +168,10 @@ of their squares:
    * - base scale ``s`` of a volume
      - ``SCALE_INIT`` of the volume's own snapshot when ``CTRL.FIXED_SCALE``
        is 1, and until a volume accepted whole since ``rst_n`` has been
-       measured. Otherwise ``sm`` of the last volume that was accepted whole
-       before this volume's first beat.
+       measured with ``n`` > 0 and ``S1`` > 0 (a measurement without a
+       result does not end the use of ``SCALE_INIT``). Otherwise ``sm`` of
+       the last volume that was accepted whole before this volume's first
+       beat.
    * - iteration ``i`` scale ``s_i``
      - ``min(65535, (s * SCHED_i) >> 7)``, ``SCHED_i`` being U1.7
    * - ``K2_i``
@@ -718,19 +720,19 @@ exactly these times (run record "Partition synthesis and size", section
      - 1024
      - 1062
      - 38
-     - 0.965
+     - 0.964
    * - 2
      - 16
      - 512
      - 534
      - 22
-     - 1.919
+     - 1.918
    * - 3
      - 11
      - 341.3
      - 369
      - 27.7
-     - 2.777
+     - 2.775
 
 The stall cycles stay below the limit of 64 at every ``LANES``. At
 ``LANES`` = 3 the row of 11 beats carries one empty lane, which accounts for
@@ -847,10 +849,13 @@ volume waits while the divider still works on the volume before, which never
 happens in practice, because a volume has at least 256 beats.
 
 Power-down never flushes the statistics. Beats that the port accepted before
-``s_axis_tready`` fell, and that still sit in the input slice when staging is
-emptied, are framed for the statistics alone. A volume whose last beat was
-accepted is therefore measured, and its scale stands, while its output is
-discarded.
+``s_axis_tready`` fell, the one taken at the edge at which the sequencer
+enters STOP included, and that still sit in the input slice when staging is
+emptied, are framed for the statistics alone, and a wrong ``tlast`` among
+them sets ``FRAME_ERR`` as in normal framing. The drain ends at the open
+volume's last beat or at a ``tuser`` beat, and what remains in the slice is
+discarded without a framing error. A volume whose last beat was accepted is
+therefore measured, and its scale stands, while its output is discarded.
 
 Each staged first plane takes its base scale (``measured`` and whether it is
 valid) as soon as every earlier volume's scale is known. The schedule unit
@@ -1065,9 +1070,17 @@ one cycle, the framing, both stagings and the schedule are emptied, and the
 beats that the input port had already accepted go to the statistics alone
 (see "Statistics and schedule"). An output beat that is already presented is
 held until it is accepted. ``STATUS.ABANDONED`` is set if any volume was open
-or had not been fully output. A volume whose last output beat had not been
-taken when power-down started counts as abandoned and is not counted in
-``VOLUMES``, even when that beat is taken later. Input framing restarts at the
+or had not been fully output. A volume is open from the handshake of its
+``tuser`` beat, so one whose ``tuser`` beat was taken before the edge at which
+the sequencer enters STOP sets ``ABANDONED`` even while that beat is still in
+the input slice. A ``tuser`` beat taken at that edge is discarded and sets
+nothing. A volume abandoned at an earlier power-down does not set
+``ABANDONED`` again, even while its held output beat waits to be taken.
+Power-down starts at the edge at which the sequencer enters STOP. A volume
+whose last output beat is taken at that edge is complete and counted in
+``VOLUMES``. One whose last output beat had not been taken by then counts as
+abandoned and is not counted in ``VOLUMES``, even when that beat is taken
+later. Input framing restarts at the
 next ``tuser`` beat. The SoC normally lowers ``pm_pwr_req`` after the last
 output beat of the last volume.
 
@@ -2765,8 +2778,8 @@ revision that the section "Fast grade with spare cells" describes, and
 release 1.3 builds from its own commit, which the README names.
 
 The fast grade is the two-lane derivative with ECO 1 clocked at 1.1 GHz
-(0.909 ns), so that two lanes give 2.2 Gvoxels a second. It is a new
-implementation of the same RTL: the frozen RTL at ``LANES`` = 2 with ECO 1's
+(0.909 ns), so that two lanes give a peak of 2.2 Gvoxels a second. It is a
+new implementation of the same RTL: the frozen RTL at ``LANES`` = 2 with ECO 1's
 patches applied to a copy, synthesised whole, so ``CAPS`` reads 0x0012 from
 the netlist, as on the derivative's ECO'd top. The RTL does not change, and
 the grade has no database ECO. Releases 1.0, 1.1 and 1.2 build from the same
@@ -2963,8 +2976,8 @@ Both fast levels pass the whole sign-off with every target of the
 specification at 0.909 ns: setup at SS with 5% OCV and 30 ps of
 uncertainty, hold at SS, TT and FF with 8 ps, the ring clock, both modes,
 the port budgets, the partition views against flat timing, the rate (two
-lanes, 22 stall cycles in the worst plane, 1.96 voxels a cycle, so
-2.16 Gvoxels a second at 1.1 GHz), utilization, channels, the L, pins and
+lanes, 22 stall cycles in the worst plane, 1.918 voxels a cycle, so
+2.11 Gvoxels a second at 1.1 GHz), utilization, channels, the L, pins and
 bumps, layers, SLVT, the drop split, cells, coverage and mutants, and the
 project's own checks (power-cycle simulation, scan shift, four-state reset
 and power intent), each registered as a planted fault. The run record of
