@@ -930,10 +930,9 @@ handshake that carries it.
        OFF is left only on samples that show the request high and the rail
        low.
 
-A commit lands in the ``clk`` domain about four ``ring_clk`` cycles after
-its data word, and ``COMMIT_BUSY`` clears about ten ``ring_clk`` cycles after
-it. A status transfer completes every six ``ring_clk`` cycles, so the status
-registers are never older than that.
+The interface description, section "Commit", gives when a commit lands and
+when ``COMMIT_BUSY`` clears. A status transfer completes every six
+``ring_clk`` cycles, so the status registers are never older than that.
 
 Clamps and test-mode gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
