@@ -168,30 +168,93 @@ foreach parity {0 1} {
 if {![llength $bumps]} {
   error "neither checkerboard gives the output strip a VDD_AO bump"
 }
-# Give each partition more VDD_SRAD bumps where its product asks
-# The VSS bumps over a partition nearest its centre change net, where its
-# drop is deepest; VSS keeps the bumps between the partitions.
-if {[info exists bump_partition_supply_extra]} {
-  foreach name $partitions {
-    lassign [dict get $boxes $name] xl yl xh yh
-    set centre_x [expr {($xl + $xh) / 2}]
-    set centre_y [expr {($yl + $yh) / 2}]
-    set ground {}
-    set index 0
-    foreach bump $bumps {
-      lassign $bump bump_name net x y
-      if {$net eq "VSS" && $x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
-        lappend ground [list [expr {hypot($x - $centre_x, $y - $centre_y)}] $index]
-      }
-      incr index
-    }
-    foreach entry [lrange [lsort -real -index 0 $ground] 0 [expr {$bump_partition_supply_extra - 1}]] {
-      set index [lindex $entry 1]
-      lset bumps $index 1 VDD_SRAD
-      puts "bump [lindex $bumps $index 0] over $name changed from VSS to VDD_SRAD"
+
+# Seek the phase that brings the VDD_SRAD bumps nearest the partitions
+# A partition spans two columns and three rows of the array, so either
+# checkerboard gives it three VDD_SRAD bumps, and the phase only decides how
+# far its loads lie from them. Where the product asks, the phase and the
+# checkerboard are those of the least mean distance from a partition's area
+# to its nearest VDD_SRAD bump, among those that keep every line at least
+# bump_band_margin inside its band and give as many VDD_SRAD bumps.
+proc supply_distance {bumps} {
+  set sites {}
+  foreach bump $bumps {
+    lassign $bump name net x y
+    if {$net eq "VDD_SRAD"} {
+      lappend sites $x $y
     }
   }
+  set sum 0.0
+  foreach {px py} $::load_points {
+    set nearest 1e9
+    foreach {x y} $sites {
+      set distance [expr {hypot($px - $x, $py - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set sum [expr {$sum + $nearest}]
+  }
+  return [expr {2 * $sum / [llength $::load_points]}]
 }
+proc phases_inside {bands score margin} {
+  set phases {}
+  for {set step 0} {$step < round($::bump_pitch / $::bump_phase_step)} {incr step} {
+    set phase [expr {$step * $::bump_phase_step}]
+    set inside 1
+    foreach band $bands hit [lrange $score 0 end-1] {
+      if {$hit && [band_margin $band $phase $::bump_pitch] < $margin} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      lappend phases $phase
+    }
+  }
+  return $phases
+}
+if {[info exists bump_phase_by_reach] && $bump_phase_by_reach} {
+  # Sample each partition on a lattice about 10 um apart
+  set load_points {}
+  dict for {name box} $boxes {
+    lassign $box xl yl xh yh
+    set columns [expr {max(1, round(($xh - $xl) / 10.0))}]
+    set rows [expr {max(1, round(($yh - $yl) / 10.0))}]
+    for {set u 0} {$u < $columns} {incr u} {
+      for {set v 0} {$v < $rows} {incr v} {
+        lappend load_points [expr {$xl + ($xh - $xl) * ($u + 0.5) / $columns}] \
+          [expr {$yl + ($yh - $yl) * ($v + 0.5) / $rows}]
+      }
+    }
+  }
+
+  # Try every phase and checkerboard
+  set best [list [count_net $bumps VDD_SRAD] [supply_distance $bumps] $x_phase $y_phase $bumps]
+  puts [format "centred phase: mean distance to a VDD_SRAD bump %.2f um" [lindex $best 1]]
+  foreach x_candidate [phases_inside $column_bands $column_score $bump_band_margin] {
+    foreach y_candidate [phases_inside $row_bands $row_score $bump_band_margin] {
+      set x_phase $x_candidate
+      set y_phase $y_candidate
+      foreach parity {0 1} {
+        set candidate [lay_bumps $parity]
+        if {![strip_has_ao $candidate]} {
+          continue
+        }
+        set count [count_net $candidate VDD_SRAD]
+        if {$count < [lindex $best 0]} {
+          continue
+        }
+        set distance [supply_distance $candidate]
+        if {$count > [lindex $best 0] || $distance < [lindex $best 1] - 1e-9} {
+          set best [list $count $distance $x_phase $y_phase $candidate]
+        }
+      }
+    }
+  }
+  lassign $best count distance x_phase y_phase bumps
+  puts [format "array phase for supply reach x %.2f um, y %.2f um: mean distance %.2f um" $x_phase $y_phase $distance]
+}
+
 set counts [dict create]
 foreach net {VSS VDD_SRAD VDD_AO} {
   dict set counts $net [count_net $bumps $net]

@@ -31,9 +31,14 @@ set spare_row_widths {4.3 2.4 1.5}
 
 
 # Bumps
-# With the spare cells the partition is wider and taller, the array's phase
-# moves, and the drop estimate of VDD_SRAD at placement read 2.377% with
-# three VDD_SRAD bumps a partition, over the fast grade's trigger of 2.3%.
-# Each partition takes a fourth VDD_SRAD bump from its VSS bumps, which
-# have room.
-set bump_partition_supply_extra 1
+# With the spare cells the partitions are larger, and with the array's lines
+# centred in their bands the drop estimate of VDD_SRAD at placement read
+# 2.377%, over the fast grade's trigger of 2.3%. Its deepest points were the
+# corners of u_iter0 and u_iter1 at the west end of the channel between
+# them, over 90 um from the nearest VDD_SRAD bump, so the phase and the
+# checkerboard are chosen for supply reach. A line kept 1 um inside its band
+# never lands on a partition's edge, where the net of its bumps would turn
+# on rounding.
+set bump_phase_by_reach 1
+set bump_phase_step 0.5
+set bump_band_margin 1.0
