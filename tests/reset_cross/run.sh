@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Reset crossings of srad_top at RTL: each reset alone from random start states, and rst_n across a status transfer
+# Reset crossings of srad_top at RTL: each reset alone from random start states, rst_n across a status transfer, and ring_rst_n over a frame error
 
-# Usage: run.sh rtl | clk | ring | status
+# Usage: run.sh rtl | clk | ring | status | drop
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -24,8 +24,8 @@ if [ -z "${CHECK_SIM:-}" ]; then
   verdict FAIL "no simulator command (CHECK_SIM), run it through make"
 fi
 case $variant in
-  rtl) cases="clk ring status" ;;
-  clk | ring | status) cases=$variant ;;
+  rtl) cases="clk ring status drop" ;;
+  clk | ring | status | drop) cases=$variant ;;
   *) verdict FAIL "unknown variant $variant" ;;
 esac
 [ -f "$rtl/srad_top.sv" ] || verdict FAIL "missing $rtl/srad_top.sv"
@@ -74,6 +74,11 @@ for case_name in $cases; do
   if [ "$case_name" = status ]; then
     echo "reset_cross: status, rst_n in each clk cycle of a status transfer"
     run_case status "$out/status.log" $CHECK_SIM srad_top_reset_cross_tb "$out/top.f" +case=status
+    continue
+  fi
+  if [ "$case_name" = drop ]; then
+    echo "reset_cross: drop, frame error while ring_rst_n is low, then with it high"
+    run_case drop "$out/drop.log" $CHECK_SIM srad_top_reset_cross_tb "$out/top.f" +case=drop
     continue
   fi
   for seed in $(seq 1 $seeds); do

@@ -206,8 +206,8 @@ module srad_top_reset_cross_tb;
     end
   end
 
-  // Send one volume and wait for its output
-  task automatic send_volume(input int planes, input string what);
+  // Send one volume and wait for its output, tlast flipped on beat wrong_tlast
+  task automatic send_volume(input int planes, input string what, input int wrong_tlast = -1);
     int waited;
     int target;
     target = volumes_out + 1;
@@ -219,7 +219,7 @@ module srad_top_reset_cross_tb;
       s_axis_tvalid = 1'b1;
       s_axis_tdata = {$urandom, $urandom} & 64'h0fff_0fff_0fff_0fff;
       s_axis_tuser = beat == 0;
-      s_axis_tlast = beat % PLANE_BEATS == PLANE_BEATS - 1;
+      s_axis_tlast = (beat % PLANE_BEATS == PLANE_BEATS - 1) != (beat == wrong_tlast);
       waited = 0;
       do begin
         @(posedge clk);
@@ -567,6 +567,80 @@ module srad_top_reset_cross_tb;
                          windows));
   endtask
 
+  // Case drop: a frame error raised while ring_rst_n is low is dropped by the clear
+  int frame_errors_in_reset = 0;
+  int frame_errors_running = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_cfg_sync.frame_error_event === 1'b1) begin
+      if (ring_rst_n === 1'b0) begin
+        frame_errors_in_reset++;
+      end else begin
+        frame_errors_running++;
+      end
+    end
+  end
+
+  task automatic check_frame_err(input logic expected, input string what);
+    logic [15:0] value;
+    int failures_before;
+    failures_before = failures;
+    ring_read(REG_STATUS, value);
+    if (value[1] !== expected) begin
+      fail($sformatf("%s: STATUS reads %04h, FRAME_ERR %b, expected %b", what, value, value[1], expected));
+    end
+    note($sformatf("%s: %s, STATUS reads %04h", what, failures == failures_before ? "PASS" : "FAIL", value));
+  endtask
+
+  task automatic run_drop();
+    note("both resets from power-on");
+    fork
+      pulse_rst_n();
+      pulse_ring_rst_n();
+    join
+    repeat (20) @(posedge ring_clk);
+    commit_short("commit");
+    power_up("power-up");
+    send_volume(SHORT_PLANES + 1, "clean volume");
+    repeat (24) @(posedge ring_clk);
+    check_frame_err(1'b0, "clean volume");
+    if (frame_errors_running != 0) begin
+      fail($sformatf("clean volume raised %0d frame error events", frame_errors_running));
+    end
+
+    // Hold ring_rst_n for 10 ring_clk cycles with tlast on beat 0
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b0;
+    note("ring_rst_n low for 10 ring_clk cycles");
+    fork
+      send_volume(SHORT_PLANES + 1, "volume with tlast on beat 0", 0);
+      begin
+        repeat (10) @(posedge ring_clk);
+        #1.0;
+        ring_rst_n = 1'b1;
+        note($sformatf("ring_rst_n released, %0d frame error events while it was low",
+                       frame_errors_in_reset));
+        if (frame_errors_in_reset == 0) begin
+          fail("no frame error event while ring_rst_n was low, so nothing was there to drop");
+        end
+        repeat (20) @(posedge ring_clk);
+        check_frame_err(1'b0, "frame error under ring_rst_n");
+      end
+    join
+    if (frame_errors_running != 0) begin
+      fail($sformatf("%0d frame error events after ring_rst_n ended, ahead of the second volume",
+                     frame_errors_running));
+    end
+
+    // Same error with ring_rst_n high
+    send_volume(SHORT_PLANES + 1, "second volume with tlast on beat 0", 0);
+    repeat (24) @(posedge ring_clk);
+    check_frame_err(1'b1, "frame error with ring_rst_n high");
+    finish_run($sformatf("%0d frame error events under ring_rst_n dropped, %0d with it high kept",
+                         frame_errors_in_reset, frame_errors_running));
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", test_case));
     void'($value$plusargs("delay=%d", delay));
@@ -574,6 +648,7 @@ module srad_top_reset_cross_tb;
       "clk": run_clk();
       "ring": run_ring();
       "status": run_status();
+      "drop": run_drop();
       default: begin
         fail($sformatf("unknown case %s", test_case));
         finish_run("");
