@@ -93,20 +93,20 @@ srad_top_x2,bench_plane_stall_cycles,22
 srad_top_x2,bench_voxels_per_cycle,1.96
 srad_top_x2,bench_window_end_ns,24310
 srad_top_x2,bench_window_start_ns,11773
-srad_top_x2,cell_area_um2,2573.47
+srad_top_x2,cell_area_um2,2570.12
 srad_top_x2,core_area_um2,122444
 srad_top_x2,die_area_um2,123960
-srad_top_x2,excepted_endpoints,582
+srad_top_x2,excepted_endpoints,598
 srad_top_x2,exceptions,18
-srad_top_x2,hold_slack_ns,0.014843
+srad_top_x2,hold_slack_ns,0.014992
 srad_top_x2,max_delays_ns,1
 srad_top_x2,period_ns,1
-srad_top_x2,power_mw,157.692
-srad_top_x2,setup_slack_ns,0.08352
+srad_top_x2,power_mw,157.62
+srad_top_x2,setup_slack_ns,0.092761
 srad_top_x2,sustained_rate_ratio,1.1025
-srad_top_x2,synth_cells,10345
-srad_top_x2,timed_endpoints,13935
-srad_top_x2,wire_length_um,136874
+srad_top_x2,synth_cells,10279
+srad_top_x2,timed_endpoints,14051
+srad_top_x2,wire_length_um,135998
 srad_top_x2_eco1,bench_lanes,2
 srad_top_x2_eco1,bench_plane_stall_cycles,22
 srad_top_x2_eco1,bench_voxels_per_cycle,1.96
