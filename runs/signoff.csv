@@ -131,20 +131,20 @@ srad_top_x2_fast,bench_plane_stall_cycles,22
 srad_top_x2_fast,bench_voxels_per_cycle,1.96
 srad_top_x2_fast,bench_window_end_ns,22183.2
 srad_top_x2_fast,bench_window_start_ns,10787.1
-srad_top_x2_fast,cell_area_um2,2712.29
+srad_top_x2_fast,cell_area_um2,2768.87
 srad_top_x2_fast,core_area_um2,123960
 srad_top_x2_fast,die_area_um2,125486
-srad_top_x2_fast,excepted_endpoints,582
+srad_top_x2_fast,excepted_endpoints,598
 srad_top_x2_fast,exceptions,18
-srad_top_x2_fast,hold_slack_ns,0.014894
+srad_top_x2_fast,hold_slack_ns,0.0147
 srad_top_x2_fast,max_delays_ns,0.909
 srad_top_x2_fast,period_ns,0.909
-srad_top_x2_fast,power_mw,170.464
-srad_top_x2_fast,setup_slack_ns,0.06283
+srad_top_x2_fast,power_mw,170.593
+srad_top_x2_fast,setup_slack_ns,0.048201
 srad_top_x2_fast,sustained_rate_ratio,1.1025
-srad_top_x2_fast,synth_cells,10382
-srad_top_x2_fast,timed_endpoints,14051
-srad_top_x2_fast,wire_length_um,144234
+srad_top_x2_fast,synth_cells,10461
+srad_top_x2_fast,timed_endpoints,14167
+srad_top_x2_fast,wire_length_um,143181
 srad_top_x2_fast_eco2,bench_lanes,2
 srad_top_x2_fast_eco2,bench_plane_stall_cycles,22
 srad_top_x2_fast_eco2,bench_voxels_per_cycle,1.96
