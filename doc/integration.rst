@@ -964,11 +964,11 @@ revision to 2 and adds the speed grade in bits ``[11:8]``: 0 for ``clk`` at
 
    * - part
      - ``CAPS`` (0x13)
-   * - release 1.4, fast grade (two lanes, 1.1 GHz)
+   * - releases 1.4 and 1.5, fast grade (two lanes, 1.1 GHz)
      - 0x0122
-   * - release 1.2, one lane
+   * - releases 1.2 and 1.5, one lane
      - 0x0011
-   * - release 1.2, two lanes, and release 1.3, fast grade
+   * - releases 1.2 and 1.5, two lanes, and release 1.3, fast grade
      - 0x0012
    * - release 1.0 (one lane) and release 1.1 (two lanes)
      - 0, an unused address
@@ -986,12 +986,13 @@ releases 1.2 and 1.3 at two lanes, so your software must then know the part
 by other means. The register is given in full in the interface description
 (section "Registers").
 
-ECO 1 is made on each product's signed-off routed top and keeps its ports,
-pins, outline, placement and clock tree, so your floorplan, pin and bump
-plans for the product stay as they are. In ``build/handoff_eco1`` and
-``build/handoff_x2_eco1`` the top's netlist, DEF and database, GDS, SPEF,
-LEF, Liberty views and hand-off SDC are those of the ECO'd top. The partition's
-files, the UPF and the bump list are the base product's, unchanged.
+Release 1.5 lays every top out again from its revision's RTL, with ``CAPS``
+in its synthesised logic. It keeps each product's ports, pins, outline and
+partitions, and the bump map of the one-lane product and of the derivative,
+so your floorplan, pin and bump plans for them stay as they are. The fast
+grade's bump map changes (section "Fast grade with spare cells and ECO 2").
+In release 1.2, ECO 1 was made on each product's signed-off routed top and
+kept its placement and clock tree as well.
 
 Fast grade
 ----------
@@ -1087,7 +1088,7 @@ positions that your floorplan takes change:
    :header-rows: 1
 
    * - item
-     - release 1.4
+     - release 1.5
      - release 1.3
    * - side ``S`` of the L, bounding square
      - 354.24 um, 125,486 um\ :sup:`2`
@@ -1108,29 +1109,27 @@ positions that your floorplan takes change:
      - y = 169.36 to 181.16; y = 67.86 to 70.00
      - y = 168.49 to 180.30; the same
    * - bumps (``power/srad_top_x2_fast.bumps.csv``)
-     - 33: 13 ``VSS``, 16 ``VDD_SRAD`` (four over each partition), 4
-       ``VDD_AO``; array phase 37.85 um in x, 25.23 um in y
+     - 33: 16 ``VSS``, 12 ``VDD_SRAD`` (three over each partition), 5
+       ``VDD_AO``, ``VSS`` alternating with supply; array phase 45.00 um in
+       x, 30.00 um in y
      - 33: 17 ``VSS``, 12 ``VDD_SRAD``, 4 ``VDD_AO``
    * - ``CAPS``
      - 0x0122
      - 0x0012
 
-Each partition takes a fourth ``VDD_SRAD`` bump in place of its ``VSS``
-bump nearest its centre, so your package's bump map for release 1.4 must be
-taken from this release's list, not release 1.3's. At workload power the
-static drop is 0.091% in the partition and 1.814% in the top on
-``VDD_SRAD``, 1.648% on ``VSS`` and 1.434% on ``VDD_AO``, under the same
-budgets.
+The array's phase and checkerboard differ from release 1.3's, so your
+package's bump map for the fast grade must be taken from this release's list.
+At workload power the static drop is 0.091% in the partition and 2.027% in
+the top on ``VDD_SRAD``, 1.075% on ``VSS`` and 1.019% on ``VDD_AO``, under
+the same budgets.
 
 The hand-off lists the spare cells of each level
 (``srad_iter.spares.txt`` and ``srad_top.spares.txt`` beside the views:
 instance, kind, location and supply), written from the final layouts. A
 later metal-only change must take its cells from that list. The partition
-has 64 clusters on ``VDD_SRAD``, and the top 58 on ``VDD_AO``, of which
-ECO 2 uses 34 cells in ten clusters. The hand-off's list gives every
-spare of the layout; the ECO stage's own list
-(``build/srad_top_x2_fast_eco2/spare_cells.txt``) gives the 894 that stay
-free after ECO 2.
+has 64 clusters on ``VDD_SRAD``, and the top 58 on ``VDD_AO``, all of them
+free in release 1.5, whose top holds ``CAPS`` revision 2 in its synthesised
+logic.
 
 Known limits
 ------------

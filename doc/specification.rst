@@ -2639,8 +2639,10 @@ exactly 0x0011 on the one-lane product and 0x0012 on the two-lane one. The
 interface description gives the register and what a part without it reads
 (section "Registers").
 
-Release 1.2 is both products with ECO 1. Releases 1.0 and 1.1 stay buildable
-and signed off unchanged.
+Release 1.2 is both products with ECO 1, made on their signed-off routed
+tops. In release 1.5 the patches of ECO 1 are the register-map revision from
+which each top is synthesised whole and laid out again, and the ECO's own
+stages run only at commit 5a8720f.
 
 Patches
 -------
@@ -3130,8 +3132,9 @@ Outline, bumps and supply
 Spares are placed cells, so the partition's core is sized at 54% of the
 scan netlist's cells together with the spares (4,673.5 and
 92.8 um\ :sup:`2`) and 4,213.4 um\ :sup:`2` of macros, at the aspect ratio
-of 1.69. The L, the bump array's phase and the grid follow by the same rules
-as before.
+of 1.69. The L and the grid follow by the same rules as before. The bump
+array's phase and checkerboard are chosen for the partitions' supply reach,
+as described below the table.
 
 .. list-table::
    :header-rows: 1
@@ -3149,33 +3152,36 @@ as before.
      - 354.24 um (bounding square 125,486 um\ :sup:`2`)
      - 352.08 um (123,960 um\ :sup:`2`)
    * - bump array's phase
-     - 37.85 um in x, 25.23 um in y
+     - 45.00 um in x, 30.00 um in y, the other checkerboard
      - 35.97 um, 24.42 um
    * - bumps
-     - 33: 13 ``VSS``, 16 ``VDD_SRAD`` (four over each partition),
-       4 ``VDD_AO``
+     - 33: 16 ``VSS``, 12 ``VDD_SRAD`` (three over each partition),
+       5 ``VDD_AO``
      - 33: 17 ``VSS``, 12 ``VDD_SRAD``, 4 ``VDD_AO``
 
-The flow's drop estimate at placement, fed the fast partition's 39.5 mW,
-read 2.377% on ``VDD_SRAD`` with three ``VDD_SRAD`` bumps a partition, over
-the fast grade's trigger of 2.3%. Rails of their own widths on the mesh
-(``VDD_SRAD`` 2.0 or 1.8 um, ``VSS`` 1.0 um on the same centres) would keep
-the deck's gaps, but laid as one stripe a rail, the grid generator left the
-south leg's partitions cut off from the mesh, at 1.5 um too. Each partition therefore takes
-a fourth ``VDD_SRAD`` bump, its ``VSS`` bump nearest the partition's centre,
-where its drop is deepest. ``VSS`` keeps the bumps between the partitions
-and had room (1.18% in the estimate). The estimate then read 2.284% on
-``VDD_SRAD``, 2.593% on ``VDD_AO`` and 1.277% on ``VSS``, and sign-off
-measured 1.814% in the top and 0.091% in the partition on ``VDD_SRAD``
-(1.905% of the 2.4% at workload power), 1.648% on ``VSS`` and 1.434% on
-``VDD_AO``.
+``VSS`` alternates with supply in both directions. A partition of
+99.74 um spans two columns and three rows of the array under any phase that
+keeps a column over the output strip and a row over the west channel, so it
+has three ``VDD_SRAD`` bumps. With the lines centred in their bands, the
+corners of ``u_iter0`` and ``u_iter1`` at the west end of their shared
+channel lie 92 to 100 um from any ``VDD_SRAD`` bump, and the flow's drop
+estimate at placement, fed the fast partition's 39.5 mW, read 2.377% on
+``VDD_SRAD``, over the fast grade's trigger of 2.3%. The bump stage
+therefore takes the phase, in 0.5 um steps with every line at least 1 um
+inside its band, and the checkerboard of least mean distance from the
+partitions' area to their nearest ``VDD_SRAD`` bump. The estimate then reads
+2.06% on ``VDD_SRAD``, 1.86% on ``VDD_AO`` and 1.59% on ``VSS``, and
+sign-off measures 2.027% in the top and 0.091% in the partition on
+``VDD_SRAD`` (2.117% of the 2.4% at workload power, 2.647% of 3% at 1.25
+times), 1.075% on ``VSS`` and 1.019% on ``VDD_AO``. The phase costs the
+top about 9 ps of setup in the flow's timing, and flat timing is unchanged.
 
 Timing
 ------
 
 Sign-off holds every target of the fast grade for the revision: setup at
-0.909 ns with +46.5 ps in the partition and +62.8 ps in the top, hold at FF
-+10.1 and +14.9 ps, and flat +39.1 ps setup and +10.2 ps hold. The
+0.909 ns with +46.5 ps in the partition and +48.2 ps in the top, hold at FF
++10.1 and +14.7 ps, and flat +39.1 ps setup and +10.2 ps hold. The
 partition's setup is 28.8 ps below release 1.3's. A build of the same core
 without the spares gave the same flow figure (+40.0 against +39.1 ps), so
 the larger core's new placement, not the spares, moved it.
@@ -3191,8 +3197,10 @@ for 1.1 GHz) and raises the register-map revision in ``[7:4]`` to 2, so the
 ECO'd fast top reads exactly 0x0122. Revision 1 (releases 1.2 and 1.3)
 means that the grade is unknown, because release 1.3 parts run at 1.1 GHz
 and read 0 there. The one-lane product and the derivative do not change.
-The change is made by metal alone on the base revision's routed top, under
-the same rules as ECO 1.
+Release 1.4 made the change by metal alone on the base revision's routed
+top, under the same rules as ECO 1. In release 1.5 the fast grade's top is
+synthesised whole from ECO 2's patches and laid out again, with its spare
+cells left free, and the sections below describe release 1.4's ECO.
 
 Patches
 -------

@@ -13,13 +13,14 @@ table cover the runs that decided something, failed ones included.
    :alt: routed top, four partitions along the outer edges of the L
 
 The pictures in ``img/`` are those of the flow's picture stages
-(``build/srad_iter/routed.png`` and the like) from the runs I19 and T-H13,
-reduced to 8-bit colour and at most 1,000 pixels a side. Those named
-``*_x2_*`` are the derivative's, from runs D-I02 and D-T02, and those named
-``*_x2_fast_*`` the fast grade's release 1.4, from runs S-I01 and S-T04,
-with ECO 2's area (``make srad_top-eco2-area-picture-x2_fast``) and the
-small top from the ECO'd top of M-S01. Release 1.3's pictures are those of
-commit 61582dc.
+(``build/srad_iter/routed.png`` and the like), reduced to 8-bit colour and
+at most 1,000 pixels a side (400 for ``*_small.png``). The partitions' are
+from runs I19, D-I02 (``*_x2_*``) and S-I01 (``*_x2_fast_*``), the tops'
+from release 1.5's runs C-T01, C-T02 and C-T03. ECO 1's and ECO 2's area
+pictures (``srad_top_x2_eco1_area.png``, ``srad_top_x2_fast_eco2_area.png``)
+are of the ECO'd tops of releases 1.2 and 1.4.
+Release 1.3's pictures are those of commit 61582dc, and release 1.4's those
+of commit 5a8720f.
 
 Table of runs
 -------------
@@ -27,7 +28,8 @@ Table of runs
 Partition runs are I01 to I19 and top runs carry a ``T-`` prefix. The
 two-lane derivative's runs carry a ``D-`` prefix, the runs of ECO 1 an
 ``E`` and those of the fast grade an ``F-``, the fast grade's revision with spare
-cells an ``S-`` and ECO 2 an ``M-``. The source
+cells an ``S-``, ECO 2 an ``M-``, release 1.5's runs a ``C-`` and its bump
+trials a ``B-``. The source
 column tells where the slack comes from: ``place`` is the flow's own timing
 after placement with an ideal clock, ``tree`` the flow's own after the clock
 tree, ``route`` the flow's own on its extraction of the routed layout,
