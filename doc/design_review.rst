@@ -541,3 +541,33 @@ section "Resets" answers them in release 1.5.
        follows a request seen low, and not before the clear has ended.
      - ``make check-reset-cross``, case ``status`` (``rst_n`` in each of 35
        ``clk`` cycles of a transfer)
+
+Fast grade's bump array
+-----------------------
+
+Release 1.4's fix for the fast grade's ``VDD_SRAD`` drop broke a
+requirement, which release 1.5 answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - BA-1
+     - medium
+     - The ``VSS`` bump nearest each partition's centre was made a fourth
+       ``VDD_SRAD`` bump, so row B02 of the fast grade's bump list reads
+       ``VDD_SRAD`` at six neighbouring sites and ``VSS`` no longer
+       alternates with supply.
+     - The alternation is restored with three ``VDD_SRAD`` bumps a
+       partition. The bump stage takes the array's phase and checkerboard
+       of least mean distance from the partitions' area to their nearest
+       ``VDD_SRAD`` bump, which brings the drop estimate from 2.377% to
+       2.06%, under the 2.3% trigger.
+     - the committed bump list, which sign-off's ``rebuilt`` compares with
+       the flow's; sign-off ``ir`` (2.027% of 2.2 in the top) and the level
+       check's drop sum (run C-S05)
