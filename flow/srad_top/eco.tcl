@@ -53,6 +53,12 @@ report_slack before
 # new ones need the room, and only the nets that changed are routed again.
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $hold_margin}]
 global_route -start_incremental
+foreach pin $boundary_delay_pins {
+  set name [string map {/ _} $pin]
+  insert_buffer -buffer_cell $boundary_delay_cell -load_pins [get_pins $pin] -buffer_name ${name}_delay \
+    -net_name ${name}_delayed
+  puts "eco: $boundary_delay_cell ahead of $pin"
+}
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_vt_swap
 unset_dont_use $hold_cells

@@ -110,6 +110,12 @@ set cts_partition_tolerance 30
 set hold_margin 15
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 60
+# Partition inputs that this top brings in under the partition's hold budget
+# of 50 ps after the partition's mean clock arrival (run C-T01: u_iter2/rst_n
+# at 45.9 ps at FF). The ECO stage puts a delay cell ahead of each, since the
+# flow's hold repair sees only the partition's own view and met it.
+set boundary_delay_pins {u_iter2/rst_n}
+set boundary_delay_cell HB2xp67_ASAP7_75t_L
 
 # Routing
 set route_layer_adjustment 0.25

@@ -15,3 +15,6 @@ set bump_partition_supply_min 3
 # partition's sign-off measured it on the workload (35.1 mW was expected
 # from 1.455 times release 1.0's logic)
 set partition_power_mw 36.6
+
+# Every partition input arrives within its hold budget
+set boundary_delay_pins {}
