@@ -998,6 +998,174 @@ views, so its figures are estimates too.
      - 0
      - 12.8% rows full
      - 21,100 placed
+   * - B-T01
+     - top fast
+     - bump array centred, alternating, three ``VDD_SRAD`` bumps a partition (released RTL)
+     - GDS
+     - route
+     - +61.1
+     - 0
+     - +15.5 FF
+     - \-
+     - 0
+     - S 354.24
+     - \-
+   * - B-T03
+     - top fast
+     - bump array phased for supply reach (released RTL)
+     - GDS
+     - route
+     - +52.1
+     - 0
+     - +15.3 FF
+     - \-
+     - 0
+     - S 354.24
+     - \-
+   * - C-T01
+     - top
+     - release 1.5: crossings cleared after each reset, ``CAPS`` revision 1 synthesised
+     - GDS
+     - flat
+     - +72.8
+     - 0
+     - +10.3 FF
+     - \-
+     - 0
+     - S 329.40
+     - n/r
+   * - C-T02
+     - top x2
+     - the same at two lanes
+     - GDS
+     - flat
+     - +86.3
+     - 0
+     - +10.0 FF
+     - \-
+     - 0
+     - S 352.08
+     - 19,453 placed
+   * - C-T03
+     - top fast
+     - the same on the fast grade, ``CAPS`` revision 2, bump array of B-T03
+     - GDS
+     - flat
+     - +39.1
+     - 0
+     - +10.2 FF
+     - \-
+     - 0
+     - S 354.24
+     - 21,570 placed
+   * - C-S01
+     - top x2
+     - sign-off of C-T02 before its partition had a whole run: ``levels`` fails, stopped in ``faults``
+     - GDS
+     - sign-off
+     - n/r
+     - n/r
+     - n/r
+     - \-
+     - 0
+     - \-
+     - 19,453 placed
+   * - C-S02
+     - iter x2
+     - sign-off of release 1.1's partition again: ``SIGNOFF PASS``
+     - GDS
+     - sign-off
+     - +100.5
+     - 0
+     - +9.4 FF
+     - \-
+     - 0
+     - \-
+     - 34,456 placed
+   * - C-S03
+     - top x2
+     - sign-off of C-T02 with ``--record``: ``SIGNOFF PASS``, own checks, level check and hand-off pass
+     - GDS
+     - sign-off
+     - +92.8
+     - 0
+     - +15.0 FF
+     - \-
+     - 0
+     - S 352.08
+     - 19,453 placed
+   * - C-S04
+     - iter fast
+     - sign-off of release 1.4's partition again with ``--record``: ``SIGNOFF PASS``
+     - GDS
+     - sign-off
+     - +46.5
+     - 0
+     - +10.1 FF
+     - \-
+     - 0
+     - \-
+     - 34,781 placed
+   * - C-S05
+     - top fast
+     - sign-off of C-T03 with ``--record``: ``SIGNOFF PASS``, own checks, level check and hand-off pass
+     - GDS
+     - sign-off
+     - +48.2
+     - 0
+     - +14.7 FF
+     - \-
+     - 0
+     - S 354.24
+     - 21,570 placed
+   * - C-S06
+     - iter
+     - sign-off of release 1.0's partition again with ``--record``: ``SIGNOFF PASS``
+     - GDS
+     - sign-off
+     - +93.2
+     - 0
+     - +7.9 TT
+     - \-
+     - 0
+     - \-
+     - 23,577 placed
+   * - C-S07
+     - top
+     - sign-off of C-T01 with ``--record``: ``SIGNOFF FAIL``, ``faults`` 5 of 7, since the level check fails ``u_iter2/rst_n`` 45.9 ps against a hold budget of 50
+     - GDS
+     - sign-off
+     - n/r
+     - 0
+     - n/r
+     - \-
+     - 0
+     - S 329.40
+     - n/r
+   * - C-T04
+     - top
+     - a delay cell ahead of ``u_iter2/rst_n`` in the ECO stage
+     - GDS
+     - flat
+     - +72.8
+     - 0
+     - +10.3 FF
+     - \-
+     - 0
+     - S 329.40
+     - 19,516 placed
+   * - C-S08
+     - top
+     - sign-off of C-T04 with ``--record``: ``SIGNOFF PASS``, own checks, level check and hand-off pass
+     - GDS
+     - sign-off
+     - +79.0
+     - 0
+     - +15.2 FF
+     - \-
+     - 0
+     - S 329.40
+     - 19,516 placed
 
 Notes on the columns:
 
@@ -1046,6 +1214,9 @@ Records
   (F-TRADE, F-I01, F-T01 to F-T03, F-S01, F-R01)
 - `Fast grade with spare cells and ECO 2 <fast_spares.rst>`_ (S-I01, S-D01,
   S-T01 to S-T04, S-S01, M-E01, M-S01)
+- `Release 1.5, reset crossings and the fast grade's bump array
+  <release_1_5.rst>`_ (C-I01, C-I02, B-T01 to B-T03, C-T01 to C-T04, C-S01
+  to C-S08)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)

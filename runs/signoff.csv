@@ -55,20 +55,20 @@ srad_top,bench_plane_stall_cycles,38
 srad_top,bench_voxels_per_cycle,0.996
 srad_top,bench_window_end_ns,46502
 srad_top,bench_window_start_ns,21821
-srad_top,cell_area_um2,2527.63
+srad_top,cell_area_um2,2553.29
 srad_top,core_area_um2,107086
 srad_top,die_area_um2,108504
-srad_top,excepted_endpoints,582
+srad_top,excepted_endpoints,598
 srad_top,exceptions,18
-srad_top,hold_slack_ns,0.015859
+srad_top,hold_slack_ns,0.015215
 srad_top,max_delays_ns,1
 srad_top,period_ns,1
-srad_top,power_mw,121.598
-srad_top,setup_slack_ns,0.1277
+srad_top,power_mw,121.56
+srad_top,setup_slack_ns,0.079013
 srad_top,sustained_rate_ratio,1.05825
-srad_top,synth_cells,9878
-srad_top,timed_endpoints,13647
-srad_top,wire_length_um,125523
+srad_top,synth_cells,9990
+srad_top,timed_endpoints,13763
+srad_top,wire_length_um,125812
 srad_top_eco1,bench_lanes,1
 srad_top_eco1,bench_plane_stall_cycles,38
 srad_top_eco1,bench_voxels_per_cycle,0.996
