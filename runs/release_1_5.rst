@@ -41,7 +41,13 @@ passed 81 runs (40 random starts of each case and the sweep) at one lane
 and at two, and 33 on the fast grade's RTL. A case added after that
 (``drop``: a framing error while ``ring_rst_n`` is low must not reach
 ``FRAME_ERR``) fails on a copy whose ``clk`` side never clears and passes on
-the RTL. The commit's timing at the rated clocks is unchanged (3.2 to 3.3
+the RTL. The check as it stands (16 random starts of each reset case, the
+sweep and ``drop``) failed 13 of its 34 runs on the released
+``srad_cfg_sync``, every case among them:
+
+.. code-block:: text
+
+   reset_cross rtl: FAIL (28 s): 13 of 34 runs failed (clk:4 clk:5 clk:7 clk:9 clk:11 clk:13 clk:14 ring:5 ring:7 ring:10 ring:13 status drop) The commit's timing at the rated clocks is unchanged (3.2 to 3.3
 ``ring_clk`` cycles to the ``clk`` domain, ``COMMIT_BUSY`` clear at +9,
 15,600 commits on the RTL before and after).
 
