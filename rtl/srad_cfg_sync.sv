@@ -79,6 +79,8 @@ module srad_cfg_sync (
   logic                   commit_req_clk;
   logic                   commit_ack;
   logic                   request_armed;
+  logic [15:0]            ring_mark;
+  logic                   ring_live;
   logic [CONFIG_BITS-1:0] shadow_set;
   logic [CONFIG_BITS-1:0] hold_set;
   logic [CONFIG_BITS-1:0] committed_set;
@@ -93,6 +95,7 @@ module srad_cfg_sync (
   logic                   status_serve;
   logic [15:0]            reset_mark;
   logic                   events_valid;
+  logic                   hold_live;
   logic                   frame_error_pending;
   logic                   abandoned_pending;
   logic [15:0]            hold_scale_meas;
@@ -234,18 +237,35 @@ module srad_cfg_sync (
   assign clk_cleared   = ring_clear_clk && !ring_clear_ack;
   assign clk_may_serve = clk_ready && !ring_clear_clk;
 
+  // Mark the ring side as reset
+  // At power-on the mark holds a random value, which matches once in 65,536
+  // power-ups.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      ring_mark <= RESET_MARK;
+  end
+
+  assign ring_live = ring_mark == RESET_MARK;
+
   // Run the commit handshake, ring side
   // A commit written while one is in flight waits and then takes the shadow
   // set as it is when the hold register loads. A clear from the clk side
-  // drops the commit that is pending or in flight, so that a state held
-  // since power-on never reaches the clk side.
+  // ends the handshake. A commit pending or in flight then runs again from
+  // the start once the clear is over, so one written after rst_n lands. A
+  // ring side not yet reset drops it instead, so that a state held since
+  // power-on never reaches the clk side.
   assign commit_start = commit_state == COMMIT_IDLE && commit_pending && !commit_ack_ring &&
                         ring_may_start && !ring_cleared;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n || ring_cleared) begin
+    if (!ring_rst_n) begin
       commit_state   <= COMMIT_IDLE;
       commit_pending <= 1'b0;
+      commit_req     <= 1'b0;
+    end else if (ring_cleared) begin
+      commit_state   <= COMMIT_IDLE;
+      commit_pending <= ring_live &&
+                        (commit_pending || commit_request || commit_state != COMMIT_IDLE);
       commit_req     <= 1'b0;
     end else begin
       case (commit_state)
@@ -352,16 +372,29 @@ module srad_cfg_sync (
   // The hold register loads only at an armed acknowledge. A request that is
   // high before the side is armed is acknowledged without the load, so the
   // ring side's handshake completes on the word it may already be copying.
+  // A clear from the ring side keeps the pending events and takes back those
+  // of the last word loaded, which the ring side may have lost in its reset.
+  // Events of a clk domain not yet reset are dropped there.
   assign status_serve = clk_may_serve && status_req_clk && !status_ack && status_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clk_cleared) begin
+    if (!rst_n) begin
       status_ack          <= 1'b0;
       status_armed        <= 1'b0;
+      hold_live           <= 1'b0;
       frame_error_pending <= 1'b0;
       abandoned_pending   <= 1'b0;
+    end else if (clk_cleared) begin
+      status_ack          <= 1'b0;
+      status_armed        <= 1'b0;
+      hold_live           <= 1'b0;
+      frame_error_pending <= events_valid && (frame_error_pending || frame_error_event ||
+                                              (hold_live && hold_frame_error));
+      abandoned_pending   <= events_valid && (abandoned_pending || abandoned_event ||
+                                              (hold_live && hold_abandoned));
     end else if (status_serve) begin
       status_ack          <= 1'b1;
+      hold_live           <= 1'b1;
       frame_error_pending <= 1'b0;
       abandoned_pending   <= 1'b0;
     end else begin
