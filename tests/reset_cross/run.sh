@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Reset crossings of srad_top at RTL: each reset alone from random start states, rst_n across a status transfer, and ring_rst_n over a frame error
+# Reset crossings of srad_top at RTL: each reset alone from random start states, rst_n across a status transfer and a commit, and ring_rst_n over events
 
-# Usage: run.sh rtl | clk | ring | status | drop
+# Usage: run.sh rtl | clk | ring | status | commit | events
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -12,6 +12,7 @@ checks=${CHECK_DIR:-build/checks$suffix}
 out=$checks/reset_cross/$variant
 rtl=${CHECK_RTL_DIR:-rtl}
 seeds=${RESET_CROSS_SEEDS:-16}
+phases=${RESET_CROSS_PHASES:-0 1 2 3 4 5 6 7 8 9}
 start=$SECONDS
 
 verdict() {
@@ -24,8 +25,8 @@ if [ -z "${CHECK_SIM:-}" ]; then
   verdict FAIL "no simulator command (CHECK_SIM), run it through make"
 fi
 case $variant in
-  rtl) cases="clk ring status drop" ;;
-  clk | ring | status | drop) cases=$variant ;;
+  rtl) cases="clk ring status commit events" ;;
+  clk | ring | status | commit | events) cases=$variant ;;
   *) verdict FAIL "unknown variant $variant" ;;
 esac
 [ -f "$rtl/srad_top.sv" ] || verdict FAIL "missing $rtl/srad_top.sv"
@@ -44,11 +45,12 @@ printf '%s\n' sim/asap7_cells.sv sim/fakeram_models.sv tests/reset_cross/srad_to
 
 # Run one case and keep its verdict
 failed=()
+failed_points=()
 first_failure=""
 runs=0
 
 run_case() {
-  local name=$1 log=$2 status line
+  local name=$1 log=$2 status line points
   shift 2
   runs=$((runs + 1))
   "$@" 2>&1 | tee "$log" |
@@ -59,6 +61,8 @@ run_case() {
     return
   fi
   failed+=("$name")
+  points=$(sed -n 's/.* FAIL \([0-9]* of [0-9]* points failed\): \(.*\)/\1 (\2)/p' "$log" | head -n 1)
+  [ -n "$points" ] && failed_points+=("$name $points")
   if [ -z "$first_failure" ]; then
     if [ -n "$line" ]; then
       first_failure="$name: ${line#*verdict FAIL }"
@@ -76,9 +80,20 @@ for case_name in $cases; do
     run_case status "$out/status.log" $CHECK_SIM srad_top_reset_cross_tb "$out/top.f" +case=status
     continue
   fi
-  if [ "$case_name" = drop ]; then
-    echo "reset_cross: drop, frame error while ring_rst_n is low, then with it high"
-    run_case drop "$out/drop.log" $CHECK_SIM srad_top_reset_cross_tb "$out/top.f" +case=drop
+  if [ "$case_name" = commit ]; then
+    for phase in $phases; do
+      echo "reset_cross: commit, rst_n released $phase.7 ns after a ring_clk edge, COMMIT at each edge near it"
+      run_case "commit:$phase.7" "$out/commit_$phase.log" $CHECK_SIM srad_top_reset_cross_tb "$out/top.f" \
+        +case=commit +phase="$phase"
+    done
+    continue
+  fi
+  if [ "$case_name" = events ]; then
+    for kind in frame abandon; do
+      echo "reset_cross: events, $kind event in each ring_clk cycle over ring_rst_n"
+      run_case "events:$kind" "$out/events_$kind.log" $CHECK_SIM srad_top_reset_cross_tb "$out/top.f" \
+        +case=events +event="$kind"
+    done
     continue
   fi
   for seed in $(seq 1 $seeds); do
@@ -90,4 +105,8 @@ for case_name in $cases; do
 done
 
 [ ${#failed[@]} -eq 0 ] && verdict PASS "$runs runs"
-verdict FAIL "${#failed[@]} of $runs runs failed (${failed[*]}), first $first_failure"
+points=""
+for entry in "${failed_points[@]}"; do
+  points="$points; $entry"
+done
+verdict FAIL "${#failed[@]} of $runs runs failed (${failed[*]})${points:+, ${points#; }}, first $first_failure"

@@ -128,6 +128,16 @@ module srad_top_reset_cross_tb;
     failures++;
   endtask
 
+  // Failed points of a sweep, shown past the cap on failure lines
+  task automatic fail_points(input int count, input int points, input string list);
+    string message;
+    message = $sformatf("%0d of %0d points failed:%s", count, points, list);
+    if (failures >= 40) begin
+      $display("reset_cross: %10.1f ns  FAIL %s", $realtime, message);
+    end
+    fail(message);
+  endtask
+
   task automatic finish_run(input string summary);
     if (finished) begin
       return;
@@ -567,33 +577,394 @@ module srad_top_reset_cross_tb;
                          windows));
   endtask
 
-  // Case drop: a frame error raised while ring_rst_n is low is dropped by the clear
-  int frame_errors_in_reset = 0;
-  int frame_errors_running = 0;
+  // Case commit: rst_n across a COMMIT whose data word reaches the ring node
+  // from two ring_clk edges before the end of rst_n to eight after it
+  localparam logic [15:0] NEW_PLANES = 16'd2;
+  localparam logic [15:0] NEW_STEP = 16'd40;
+  localparam logic [103:0] NEW_SET = {SHORT_SET[103], NEW_PLANES[8:0], NEW_STEP[7:0], SHORT_SET[85:0]};
+  localparam int FIRST_EDGE = -2;
+  localparam int LAST_EDGE = 8;
+  localparam int LEAD_EDGES = 5;
+
+  int      phase = 0;
+  realtime rst_n_rose = -1.0;
+  realtime ring_rst_n_rose = -1.0;
+
+  always @(posedge rst_n) rst_n_rose = $realtime;
+  always @(posedge ring_rst_n) ring_rst_n_rose = $realtime;
+
+  function automatic string set_name(input logic [103:0] set);
+    if (set === RESET_SET) begin
+      return "the reset set";
+    end
+    if (set === NEW_SET) begin
+      return "the new set";
+    end
+    if (set === SHORT_SET) begin
+      return "the set committed before";
+    end
+    return set_text(set);
+  endfunction
+
+  function automatic string edge_name(input int edge_index);
+    return $sformatf("%s%0d", edge_index > 0 ? "+" : "", edge_index);
+  endfunction
+
+  function automatic string offset_text(input realtime offset);
+    return $sformatf("%0.1f ns %s rst_n rose", offset < 0.0 ? -offset : offset, offset < 0.0 ? "before" : "after");
+  endfunction
+
+  // Outcome of one commit and its reads
+  bit           busy_cleared;
+  int           busy_reads;
+  int           clear_cycles;
+  logic [103:0] landed_set;
+  realtime      data_word_at;
+
+  // Write COMMIT with its data word at the node the given number of
+  // ring_clk edges from now, then read STATUS back to back until
+  // COMMIT_BUSY reads 0. Each reply leaves the node one edge after its word
+  // and is sampled at the edge after that.
+  task automatic commit_and_poll(input int edges, input bit must_land, input string what);
+    int sent;
+    int word;
+    int last_word;
+    logic [15:0] reply;
+    logic [15:0] header;
+    busy_cleared = 1'b0;
+    busy_reads = 0;
+    clear_cycles = -1;
+    landed_set = 'x;
+    data_word_at = -1.0;
+
+    repeat (edges - 2) @(posedge ring_clk);
+    #1.0;
+    ring_in_valid = 1'b1;
+    ring_in_data = {CMD_WRITE, 1'b0, 5'd0, REG_CTRL};
+    @(posedge ring_clk);
+    #1.0;
+    ring_in_data = 16'h0001;
+    sent = 2;
+    word = -1;
+    last_word = -1;
+
+    forever begin
+      @(posedge ring_clk);
+      if (word < 0) begin
+        data_word_at = $realtime;
+      end
+
+      // Check the reply of the word two edges back
+      word++;
+      reply = ring_out_data;
+      if (word % 2 == 0) begin
+        header = word == 0 ? {CMD_WRITE, 1'b1, 5'd0, REG_CTRL} : {CMD_READ, 1'b1, 5'd0, REG_STATUS};
+        if (ring_out_valid !== 1'b1 || reply !== header) begin
+          fail($sformatf("%s: ring header %0d left as %b %04h, expected %04h", what, word, ring_out_valid,
+                         reply, header));
+        end
+      end else if (ring_out_valid !== 1'b1 || $isunknown(reply)) begin
+        fail($sformatf("%s: ring data word %0d left as %b %04h", what, word, ring_out_valid, reply));
+      end else if (word >= 3 && last_word < 0) begin
+        if (reply[0] === 1'b1) begin
+          busy_reads++;
+          if (word - 1 >= COMMIT_LIMIT) begin
+            fail($sformatf("%s: COMMIT_BUSY still 1 %0d ring cycles after the data word", what, word - 1));
+            last_word = sent % 2 == 1 ? sent : sent - 1;
+          end
+        end else begin
+          busy_cleared = 1'b1;
+          clear_cycles = word - 1;
+          landed_set = committed_set();
+          last_word = sent % 2 == 1 ? sent : sent - 1;
+          if (must_land && landed_set !== NEW_SET) begin
+            fail($sformatf("%s: STATUS reads %04h %0d ring cycles after the data word, COMMIT_BUSY 0 with the committed set at %s, expected the new set",
+                           what, reply, clear_cycles, set_name(landed_set)));
+          end else if (!must_land && landed_set !== NEW_SET && landed_set !== RESET_SET) begin
+            fail($sformatf("%s: committed set %s once COMMIT_BUSY reads 0, neither the reset set nor the new set",
+                           what, set_text(landed_set)));
+          end
+        end
+      end
+      if (last_word >= 0 && word >= last_word) begin
+        break;
+      end
+
+      // Drive the next word, or idle once the last request is complete
+      #1.0;
+      if (last_word < 0 || sent <= last_word) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = sent % 2 == 0 ? {CMD_READ, 1'b0, 5'd0, REG_STATUS} : 16'h0000;
+        sent++;
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+      end
+    end
+  endtask
+
+  // Each point starts from both resets, a committed set and the partitions ON,
+  // with the new set in the shadow registers
+  task automatic run_commit();
+    real phase_ns;
+    int  failed_points;
+    string failed_list;
+    phase_ns = phase + 0.7;
+    note($sformatf("rst_n released %0.1f ns after a ring_clk edge, COMMIT data word from edge %0d to %s of it",
+                   phase_ns, FIRST_EDGE, edge_name(LAST_EDGE)));
+    failed_points = 0;
+    failed_list = "";
+    for (int edge_index = FIRST_EDGE; edge_index <= LAST_EDGE; edge_index++) begin
+      string what;
+      int failures_before;
+      bit must_land;
+      int planes;
+      realtime offset;
+      what = $sformatf("data word at edge %s", edge_name(edge_index));
+      must_land = edge_index >= 1;
+      failures_before = failures;
+
+      // Start the point
+      fork
+        pulse_rst_n();
+        pulse_ring_rst_n();
+      join
+      repeat (20) @(posedge ring_clk);
+      commit_short($sformatf("ahead of %s", what));
+      power_up($sformatf("ahead of %s", what));
+      ring_write(REG_PLANES, NEW_PLANES);
+      ring_write(REG_STEP, NEW_STEP);
+      if (committed_set() !== SHORT_SET) begin
+        fail($sformatf("%s: shadow writes without COMMIT changed the committed set to %s", what,
+                       set_text(committed_set())));
+      end
+
+      // Release rst_n at the phase, and place the COMMIT data word relative to it
+      @(posedge ring_clk);
+      fork
+        begin
+          #(10.0 * LEAD_EDGES + phase_ns - RESET_CYCLES);
+          pulse_rst_n();
+        end
+        commit_and_poll(LEAD_EDGES + edge_index, must_land, what);
+      join
+      offset = data_word_at - rst_n_rose;
+      if (must_land ? offset <= 10.0 * (edge_index - 1) || offset > 10.0 * edge_index : offset > 0.0) begin
+        fail($sformatf("%s: data word %0.1f ns after rst_n rose, outside the point", what, offset));
+      end
+
+      // Use the set for a volume
+      if (busy_cleared && committed_set() !== landed_set) begin
+        fail($sformatf("%s: committed set changed to %s after COMMIT_BUSY read 0", what,
+                       set_name(committed_set())));
+      end
+      planes = committed_set() === NEW_SET ? NEW_PLANES + 1 : committed_set() === RESET_SET ? 16 : 0;
+      if (planes > 0) begin
+        power_up(what);
+        send_volume(planes, what);
+      end
+
+      if (failures == failures_before) begin
+        note($sformatf("%s (%s): PASS, %s, COMMIT_BUSY 1 in %0d reads and 0 from %0d ring cycles after the data word, %0d-plane volume out",
+                       what, offset_text(offset), set_name(landed_set), busy_reads, clear_cycles, planes));
+      end else begin
+        note($sformatf("%s (%s): FAIL, %0d errors, %s once COMMIT_BUSY read 0", what, offset_text(offset),
+                       failures - failures_before, busy_cleared ? set_name(landed_set) : "no set"));
+        failed_points++;
+        failed_list = {failed_list, " ", edge_name(edge_index)};
+      end
+    end
+    if (failed_points > 0) begin
+      fail_points(failed_points, LAST_EDGE - FIRST_EDGE + 1, failed_list);
+    end
+    finish_run($sformatf("rst_n released %0.1f ns after a ring_clk edge, %0d COMMIT points from edge %0d to %s",
+                         phase_ns, LAST_EDGE - FIRST_EDGE + 1, FIRST_EDGE, edge_name(LAST_EDGE)));
+  endtask
+
+  // Case events: a frame error or an abandoned volume in each ring_clk cycle
+  // from the fall of ring_rst_n to eight cycles after its rise
+  localparam int EVENT_LAST_CYCLE = RING_RESET_CYCLES + 8;
+  localparam int EVENT_LIMIT = 200;
+  localparam int EVENT_POSITIONS = 10;
+
+  string   event_kind = "frame";
+  realtime event_latency = 0.0;
+  realtime frame_events [$];
+  realtime abandon_events [$];
 
   always @(posedge clk) begin
     if (dut.u_cfg_sync.frame_error_event === 1'b1) begin
-      if (ring_rst_n === 1'b0) begin
-        frame_errors_in_reset++;
-      end else begin
-        frame_errors_running++;
-      end
+      frame_events.push_back($realtime);
+    end
+    if (dut.u_cfg_sync.abandoned_event === 1'b1) begin
+      abandon_events.push_back($realtime);
     end
   end
 
-  task automatic check_frame_err(input logic expected, input string what);
-    logic [15:0] value;
-    int failures_before;
-    failures_before = failures;
-    ring_read(REG_STATUS, value);
-    if (value[1] !== expected) begin
-      fail($sformatf("%s: STATUS reads %04h, FRAME_ERR %b, expected %b", what, value, value[1], expected));
-    end
-    note($sformatf("%s: %s, STATUS reads %04h", what, failures == failures_before ? "PASS" : "FAIL", value));
+  function automatic int event_count();
+    return event_kind == "frame" ? frame_events.size() : abandon_events.size();
+  endfunction
+
+  function automatic realtime event_time(input int index);
+    return event_kind == "frame" ? frame_events[index] : abandon_events[index];
+  endfunction
+
+  // One beat without tuser while no volume is open, from now
+  task automatic stray_beat(input string what, output realtime taken);
+    int waited;
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = '0;
+    s_axis_tuser = 1'b0;
+    s_axis_tlast = 1'b0;
+    waited = 0;
+    taken = -1.0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > BEAT_LIMIT) begin
+        fail($sformatf("%s: stray beat not taken in %0d cycles", what, BEAT_LIMIT));
+        s_axis_tvalid = 1'b0;
+        return;
+      end
+    end while (s_axis_tready !== 1'b1);
+    taken = $realtime;
+    #0.2;
+    s_axis_tvalid = 1'b0;
   endtask
 
-  task automatic run_drop();
-    note("both resets from power-on");
+  // First beats of a volume that is never completed
+  task automatic open_volume(input int beats, input string what);
+    int waited;
+    @(posedge clk);
+    #0.2;
+    for (int beat = 0; beat < beats; beat++) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = {$urandom, $urandom} & 64'h0fff_0fff_0fff_0fff;
+      s_axis_tuser = beat == 0;
+      s_axis_tlast = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        if (waited > BEAT_LIMIT) begin
+          fail($sformatf("%s: beat %0d of the open volume not taken in %0d cycles", what, beat, BEAT_LIMIT));
+          s_axis_tvalid = 1'b0;
+          return;
+        end
+      end while (s_axis_tready !== 1'b1);
+      #0.2;
+    end
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser = 1'b0;
+  endtask
+
+  task automatic await_power_off(input string what);
+    int waited;
+    waited = 0;
+    while (pm_pwr_ack !== 1'b0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > ACK_LIMIT) begin
+        fail($sformatf("%s: pm_pwr_ack still high %0d cycles after pm_pwr_req fell", what, ACK_LIMIT));
+        return;
+      end
+    end
+  endtask
+
+  // Raise the event so that the crossing takes it at the clk edge at the given time
+  task automatic raise_event(input realtime at, input string what);
+    realtime taken;
+    if (event_kind == "frame") begin
+      #(at - $realtime - event_latency - 0.8);
+      stray_beat(what, taken);
+    end else begin
+      #(at - $realtime - event_latency + 0.3);
+      pm_pwr_req = 1'b0;
+    end
+  endtask
+
+  // Clear FRAME_ERR and ABANDONED and read them back two refreshes later
+  task automatic clear_events(input string what);
+    logic [15:0] value;
+    ring_write(REG_STATUS, 16'h0006);
+    repeat (14) @(posedge ring_clk);
+    ring_read(REG_STATUS, value);
+    if (value[2:1] !== 2'b00) begin
+      fail($sformatf("%s: STATUS reads %04h after the clear, expected FRAME_ERR 0 and ABANDONED 0", what, value));
+    end
+  endtask
+
+  task automatic await_status_bit(input int index, input realtime deadline, output bit seen,
+                                  output logic [15:0] value);
+    seen = 1'b0;
+    forever begin
+      ring_read(REG_STATUS, value);
+      if (value[index] === 1'b1) begin
+        seen = 1'b1;
+        return;
+      end
+      if ($realtime > deadline) begin
+        return;
+      end
+    end
+  endtask
+
+  // Time from the stimulus to the event at the crossing, with ring_rst_n high
+  task automatic measure_event(input string name, input int index);
+    realtime raised;
+    bit seen;
+    logic [15:0] value;
+    int waited;
+    clear_events("measurement");
+    frame_events.delete();
+    abandon_events.delete();
+    if (event_kind == "frame") begin
+      @(posedge clk);
+      #0.2;
+      stray_beat("measurement", raised);
+    end else begin
+      open_volume(4, "measurement");
+      @(posedge clk);
+      #0.3;
+      pm_pwr_req = 1'b0;
+      raised = $realtime - 0.3;
+    end
+    waited = 0;
+    while (event_count() == 0 && waited < EVENT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (event_count() == 0) begin
+      fail($sformatf("measurement: no %s event in %0d clk cycles", name, EVENT_LIMIT));
+      finish_run("");
+    end
+    event_latency = event_time(0) - raised;
+    await_status_bit(index, $realtime + 10.0 * STATUS_LIMIT, seen, value);
+    if (!seen) begin
+      fail($sformatf("measurement: STATUS reads %04h %0d ring cycles after a %s with ring_rst_n high", value,
+                     STATUS_LIMIT, name));
+    end
+    note($sformatf("%s event measured %0.0f clk cycles after its stimulus, STATUS reads %04h with ring_rst_n high",
+                   name, event_latency, value));
+    if (event_kind == "abandon") begin
+      await_power_off("measurement");
+      power_up("measurement");
+    end
+  endtask
+
+  task automatic run_events();
+    string name;
+    int    index;
+    int    other;
+    int    lead;
+    int    points;
+    int    failed_points;
+    string failed_list;
+    name = event_kind == "frame" ? "frame error" : "abandoned volume";
+    index = event_kind == "frame" ? 1 : 2;
+    other = event_kind == "frame" ? 2 : 1;
+    note($sformatf("%s in each ring_clk cycle from the fall of ring_rst_n to %0d cycles after its rise, at %0d clk positions a cycle",
+                   name, EVENT_LAST_CYCLE - RING_RESET_CYCLES, EVENT_POSITIONS));
     fork
       pulse_rst_n();
       pulse_ring_rst_n();
@@ -601,54 +972,134 @@ module srad_top_reset_cross_tb;
     repeat (20) @(posedge ring_clk);
     commit_short("commit");
     power_up("power-up");
-    send_volume(SHORT_PLANES + 1, "clean volume");
-    repeat (24) @(posedge ring_clk);
-    check_frame_err(1'b0, "clean volume");
-    if (frame_errors_running != 0) begin
-      fail($sformatf("clean volume raised %0d frame error events", frame_errors_running));
-    end
+    measure_event(name, index);
+    lead = int'(event_latency) / 10 + 2;
 
-    // Hold ring_rst_n for 10 ring_clk cycles with tlast on beat 0
-    @(posedge ring_clk);
-    #1.0;
-    ring_rst_n = 1'b0;
-    note("ring_rst_n low for 10 ring_clk cycles");
-    fork
-      send_volume(SHORT_PLANES + 1, "volume with tlast on beat 0", 0);
-      begin
-        repeat (10) @(posedge ring_clk);
-        #1.0;
-        ring_rst_n = 1'b1;
-        note($sformatf("ring_rst_n released, %0d frame error events while it was low",
-                       frame_errors_in_reset));
-        if (frame_errors_in_reset == 0) begin
-          fail("no frame error event while ring_rst_n was low, so nothing was there to drop");
+    points = 0;
+    failed_points = 0;
+    failed_list = "";
+    for (int cycle = 0; cycle <= EVENT_LAST_CYCLE; cycle++) begin
+      int    cycle_failures;
+      string cycle_list;
+      cycle_failures = 0;
+      cycle_list = "";
+      for (int position = 0; position < EVENT_POSITIONS; position++) begin
+        string what;
+        int failures_before;
+        real offset;
+        realtime base;
+        realtime fall;
+        realtime at;
+        realtime deadline;
+        int in_window;
+        int outside;
+        realtime seen_at;
+        bit seen;
+        logic [15:0] value;
+        offset = 0.5 + position;
+        what = $sformatf("%s at ring cycle %0d + %0.1f ns", name, cycle, offset);
+        failures_before = failures;
+        points++;
+
+        // Start the point
+        if (pm_pwr_ack !== 1'b1) begin
+          power_up(what);
         end
-        repeat (20) @(posedge ring_clk);
-        check_frame_err(1'b0, "frame error under ring_rst_n");
-      end
-    join
-    if (frame_errors_running != 0) begin
-      fail($sformatf("%0d frame error events after ring_rst_n ended, ahead of the second volume",
-                     frame_errors_running));
-    end
+        clear_events(what);
+        if (event_kind == "abandon") begin
+          open_volume(4, what);
+        end
+        frame_events.delete();
+        abandon_events.delete();
 
-    // Same error with ring_rst_n high
-    send_volume(SHORT_PLANES + 1, "second volume with tlast on beat 0", 0);
-    repeat (24) @(posedge ring_clk);
-    check_frame_err(1'b1, "frame error with ring_rst_n high");
-    finish_run($sformatf("%0d frame error events under ring_rst_n dropped, %0d with it high kept",
-                         frame_errors_in_reset, frame_errors_running));
+        // ring_rst_n falls 1 ns after a ring_clk edge, and cycle k starts
+        // 10*k ns after the fall
+        @(posedge ring_clk);
+        base = $realtime;
+        fall = base + 10.0 * lead + 1.0;
+        at = fall + 10.0 * cycle + offset;
+        fork
+          begin
+            #(10.0 * lead + 1.0);
+            pulse_ring_rst_n();
+          end
+          raise_event(at, what);
+        join
+        if ($realtime < at + 1.0) begin
+          #(at + 1.0 - $realtime);
+        end
+
+        // The event must sit in its cycle
+        in_window = 0;
+        outside = 0;
+        seen_at = -1.0;
+        for (int event_index = 0; event_index < event_count(); event_index++) begin
+          if (event_time(event_index) >= fall + 10.0 * cycle && event_time(event_index) < fall + 10.0 * (cycle + 1)) begin
+            in_window++;
+            seen_at = event_time(event_index);
+          end else begin
+            outside++;
+          end
+        end
+        if (in_window == 0) begin
+          fail($sformatf("%s: no %s event in ring cycle %0d (%0.1f to %0.1f ns), %0d elsewhere, the point tests nothing",
+                         what, name, cycle, fall + 10.0 * cycle, fall + 10.0 * (cycle + 1), outside));
+        end else if (outside > 0) begin
+          fail($sformatf("%s: %0d further %s events outside ring cycle %0d", what, outside, name, cycle));
+        end
+
+        // Read STATUS until the bit is set
+        deadline = (ring_rst_n_rose > seen_at ? ring_rst_n_rose : seen_at) + 10.0 * STATUS_LIMIT;
+        await_status_bit(index, deadline, seen, value);
+        if (!seen) begin
+          fail($sformatf("%s: STATUS reads %04h %0d ring cycles after the later of the event and the rise of ring_rst_n, %s still 0",
+                         what, value, STATUS_LIMIT, index == 1 ? "FRAME_ERR" : "ABANDONED"));
+        end else if (value[other] !== 1'b0) begin
+          fail($sformatf("%s: STATUS reads %04h, %s set as well", what, value,
+                         other == 1 ? "FRAME_ERR" : "ABANDONED"));
+        end
+        if (event_kind == "abandon") begin
+          await_power_off(what);
+        end
+
+        // Passing points stay in the log, and each cycle gets one line of progress
+        if (failures == failures_before) begin
+          note($sformatf("%s: passed, event %0.1f ns after the fall of ring_rst_n, STATUS reads %04h %0.0f ns after its rise",
+                         what, seen_at - fall, value, $realtime - ring_rst_n_rose));
+        end else begin
+          note($sformatf("%s: FAIL, %0d errors, STATUS last read %04h", what, failures - failures_before, value));
+          failed_points++;
+          cycle_failures++;
+          cycle_list = $sformatf("%s %0.1f", cycle_list, offset);
+        end
+      end
+      if (cycle_failures == 0) begin
+        note($sformatf("%s in ring cycle %0d: PASS at %0d clk positions", name, cycle, EVENT_POSITIONS));
+      end else begin
+        note($sformatf("%s in ring cycle %0d: FAIL at %0d of %0d clk positions, at ns%s", name, cycle, cycle_failures,
+                       EVENT_POSITIONS, cycle_list));
+        failed_list = {failed_list, failed_list == "" ? " " : ", ", cycle_failures == EVENT_POSITIONS ?
+                       $sformatf("%0d", cycle) : $sformatf("%0d at%s ns", cycle, cycle_list)};
+      end
+    end
+    if (failed_points > 0) begin
+      fail_points(failed_points, points, {" ring cycles", failed_list});
+    end
+    finish_run($sformatf("%0d %s points over ring_rst_n, each event seen at the crossing in its cycle", points,
+                         name));
   endtask
 
   initial begin
     void'($value$plusargs("case=%s", test_case));
     void'($value$plusargs("delay=%d", delay));
+    void'($value$plusargs("phase=%d", phase));
+    void'($value$plusargs("event=%s", event_kind));
     case (test_case)
       "clk": run_clk();
       "ring": run_ring();
       "status": run_status();
-      "drop": run_drop();
+      "commit": run_commit();
+      "events": run_events();
       default: begin
         fail($sformatf("unknown case %s", test_case));
         finish_run("");
