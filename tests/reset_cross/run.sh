@@ -93,6 +93,9 @@ for case_name in $cases; do
       echo "reset_cross: events, $kind event in each ring_clk cycle over ring_rst_n"
       run_case "events:$kind" "$out/events_$kind.log" $CHECK_SIM srad_top_reset_cross_tb "$out/top.f" \
         +case=events +event="$kind"
+      echo "reset_cross: events, $kind event just after ring_rst_n falls as a status request rises"
+      run_case "events:$kind:aligned" "$out/events_${kind}_aligned.log" $CHECK_SIM srad_top_reset_cross_tb \
+        "$out/top.f" +case=events +event="$kind" +align=1
     done
     continue
   fi

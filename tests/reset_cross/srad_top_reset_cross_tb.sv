@@ -788,9 +788,14 @@ module srad_top_reset_cross_tb;
   localparam int EVENT_POSITIONS = 10;
 
   string   event_kind = "frame";
+  int      align = 0;
   realtime event_latency = 0.0;
+  realtime request_rose = -1.0;
+  realtime request_period = 0.0;
   realtime frame_events [$];
   realtime abandon_events [$];
+
+  always @(posedge dut.u_cfg_sync.status_req) request_rose = $realtime;
 
   always @(posedge clk) begin
     if (dut.u_cfg_sync.frame_error_event === 1'b1) begin
@@ -963,8 +968,13 @@ module srad_top_reset_cross_tb;
     name = event_kind == "frame" ? "frame error" : "abandoned volume";
     index = event_kind == "frame" ? 1 : 2;
     other = event_kind == "frame" ? 2 : 1;
-    note($sformatf("%s in each ring_clk cycle from the fall of ring_rst_n to %0d cycles after its rise, at %0d clk positions a cycle",
-                   name, EVENT_LAST_CYCLE - RING_RESET_CYCLES, EVENT_POSITIONS));
+    if (align) begin
+      note($sformatf("%s in the ring_clk cycle after ring_rst_n falls, 1 ns after a status request rises, at %0d clk positions",
+                     name, EVENT_POSITIONS));
+    end else begin
+      note($sformatf("%s in each ring_clk cycle from the fall of ring_rst_n to %0d cycles after its rise, at %0d clk positions a cycle",
+                     name, EVENT_LAST_CYCLE - RING_RESET_CYCLES, EVENT_POSITIONS));
+    end
     fork
       pulse_rst_n();
       pulse_ring_rst_n();
@@ -978,7 +988,7 @@ module srad_top_reset_cross_tb;
     points = 0;
     failed_points = 0;
     failed_list = "";
-    for (int cycle = 0; cycle <= EVENT_LAST_CYCLE; cycle++) begin
+    for (int cycle = 0; cycle <= (align ? 0 : EVENT_LAST_CYCLE); cycle++) begin
       int    cycle_failures;
       string cycle_list;
       cycle_failures = 0;
@@ -1013,9 +1023,21 @@ module srad_top_reset_cross_tb;
         abandon_events.delete();
 
         // ring_rst_n falls 1 ns after a ring_clk edge, and cycle k starts
-        // 10*k ns after the fall
-        @(posedge ring_clk);
-        base = $realtime;
+        // 10*k ns after the fall. Aligned, that edge is one at which the
+        // status request rises, taken from the period of the last two, so
+        // that the clk side loads its hold register after the fall.
+        if (align) begin
+          realtime first_rise;
+          @(posedge dut.u_cfg_sync.status_req);
+          first_rise = $realtime;
+          @(posedge dut.u_cfg_sync.status_req);
+          request_period = $realtime - first_rise;
+          base = $realtime + request_period * $ceil((10.0 * lead + 1.0) / request_period) - 10.0 * lead;
+          #(base - $realtime);
+        end else begin
+          @(posedge ring_clk);
+          base = $realtime;
+        end
         fall = base + 10.0 * lead + 1.0;
         at = fall + 10.0 * cycle + offset;
         fork
@@ -1040,6 +1062,10 @@ module srad_top_reset_cross_tb;
           end else begin
             outside++;
           end
+        end
+        if (align && request_rose != fall - 1.0) begin
+          fail($sformatf("%s: the last status request rose at %0.1f ns, not at %0.1f ns (period %0.1f ns), the point tests nothing",
+                         what, request_rose, fall - 1.0, request_period));
         end
         if (in_window == 0) begin
           fail($sformatf("%s: no %s event in ring cycle %0d (%0.1f to %0.1f ns), %0d elsewhere, the point tests nothing",
@@ -1085,8 +1111,8 @@ module srad_top_reset_cross_tb;
     if (failed_points > 0) begin
       fail_points(failed_points, points, {" ring cycles", failed_list});
     end
-    finish_run($sformatf("%0d %s points over ring_rst_n, each event seen at the crossing in its cycle", points,
-                         name));
+    finish_run($sformatf("%0d %s points over ring_rst_n%s, each event seen at the crossing in its cycle", points,
+                         name, align ? " as a status request rises" : ""));
   endtask
 
   initial begin
@@ -1094,6 +1120,7 @@ module srad_top_reset_cross_tb;
     void'($value$plusargs("delay=%d", delay));
     void'($value$plusargs("phase=%d", phase));
     void'($value$plusargs("event=%s", event_kind));
+    void'($value$plusargs("align=%d", align));
     case (test_case)
       "clk": run_clk();
       "ring": run_ring();
