@@ -500,9 +500,11 @@ own checks and run records, and the method of ECO 1.
 Reset crossings
 ---------------
 
-The crossings of releases 1.0 to 1.4 broke the reset rules in the cases
-below, each a legal input. The clear handshake of the specification's
-section "Resets" answers them in release 1.5.
+The crossings of releases 1.0 to 1.4 broke the reset rules in cases RC-1
+to RC-3, each a legal input, and the clear handshake that release 1.5 added
+for them dropped live state in cases RC-4 and RC-5. The clear of the
+specification's section "Resets", which keeps the live state of a side
+that has been reset, answers all five in release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -541,6 +543,32 @@ section "Resets" answers them in release 1.5.
        follows a request seen low, and not before the clear has ended.
      - ``make check-reset-cross``, case ``status`` (``rst_n`` in each of 35
        ``clk`` cycles of a transfer)
+   * - RC-4
+     - high
+     - Release 1.5: ``rst_n`` for 4 ``clk`` cycles in mid-operation, then a
+       ``COMMIT`` whose data word comes 0.3 to 23.3 ns after ``rst_n``
+       ends. The ring side's clear drops the commit, ``COMMIT_BUSY`` reads 0
+       and the volume runs with the reset set.
+     - At the clear a ring side whose ``ring_rst_n`` mark is valid returns
+       a pending or in-flight commit to pending and runs it once the clear
+       is over, with ``COMMIT_BUSY`` at 1.
+     - ``make check-reset-cross``, case ``commit`` (data word at each
+       ``ring_clk`` edge from 2 before to 8 after the end of ``rst_n``, ten
+       phases)
+   * - RC-5
+     - high
+     - Release 1.5: ``ring_rst_n`` for 4 ``ring_clk`` cycles in
+       mid-operation, and a framing error or an abandoned volume raised
+       from its fall to 3 ``ring_clk`` cycles after its rise. The ``clk``
+       side's clear drops the pending event, so ``FRAME_ERR`` or
+       ``ABANDONED`` stays 0.
+     - At the clear a ``clk`` side whose ``rst_n`` mark is valid keeps its
+       pending events and takes back those of the last status word loaded,
+       which the ring side may have lost in its reset.
+     - ``make check-reset-cross``, case ``events`` (each kind in each
+       ``ring_clk`` cycle from the fall to 8 cycles after the rise, ten
+       positions each, and at ten positions after a fall that just follows
+       the rise of a status request)
 
 Fast grade's bump array
 -----------------------

@@ -687,8 +687,8 @@ is low.
        clocks stopped). Staging is emptied, framing closed, the committed
        configuration returns to its reset values, the measured scale and
        ``VOLUMES`` are cleared and pending status events are dropped. Once
-       it ends, the ring side of the crossings is cleared, which drops a
-       commit that has not yet landed.
+       it ends, the ring side of the crossings is cleared, and a commit
+       that has not yet landed runs again after the clear.
      - The ring node keeps forwarding and serving, and the shadow registers
        keep what was written.
    * - ``ring_rst_n``
@@ -696,8 +696,10 @@ is low.
      - The shadow registers and sticky status bits return to their reset
        values, the ring output goes idle, and the ring side of a commit in
        flight is abandoned. Once it ends, the ``clk`` side of the crossings
-       is cleared, which drops the status events not yet transferred.
-     - The ``clk`` domain keeps processing volumes with its committed set.
+       is cleared.
+     - The ``clk`` domain keeps processing volumes with its committed set,
+       and events that it raises during or after the reset set
+       ``FRAME_ERR`` and ``ABANDONED`` once the clear is over.
    * - partition reset (inside the block)
      - 16 ``clk`` cycles, issued by the sequencer
      - the partition flip-flops that have a reset, at each power-up, with
@@ -708,10 +710,10 @@ The sequencer and the registers of ``s_axis_tready`` and ``m_axis_tvalid``
 take the ``rst_n`` pin itself and answer at its first edge. The rest of the
 ``clk`` domain resets one edge later from a registered copy. After ``rst_n``
 the committed set is back at its reset values. Commit the configuration
-again before the next volume, with the commit's data word at least 3
-``ring_clk`` cycles after ``rst_n`` ends, since an earlier one can be
-dropped, and expect the power-up sequence described in
-"Power controller handshake". What each port shows during the resets is
+again before the next volume, at any time after ``rst_n`` ends, and poll
+``COMMIT_BUSY`` until it reads 0, which takes longer than usual while the
+clear runs (interface description, section "Commit"). Expect the power-up
+sequence described in "Power controller handshake". What each port shows during the resets is
 in the interface description, section "Ports during resets, power-down and
 test". How a commit meets the resets is in the specification, section
 "Resets".
@@ -986,8 +988,8 @@ releases 1.2 and 1.3 at two lanes, so your software must then know the part
 by other means. The register is given in full in the interface description
 (section "Registers").
 
-Release 1.5 lays every top out again from its revision's RTL, with ``CAPS``
-in its synthesised logic. It keeps each product's ports, pins, outline and
+Since release 1.5 every top is laid out from its revision's RTL, with
+``CAPS`` in its synthesised logic. It keeps each product's ports, pins, outline and
 partitions, and the bump map of the one-lane product and of the derivative,
 so your floorplan, pin and bump plans for them stay as they are. The fast
 grade's bump map changes (section "Fast grade with spare cells and ECO 2").
@@ -1088,7 +1090,7 @@ positions that your floorplan takes change:
    :header-rows: 1
 
    * - item
-     - release 1.5
+     - releases 1.5 and 1.6
      - release 1.3
    * - side ``S`` of the L, bounding square
      - 354.24 um, 125,486 um\ :sup:`2`
@@ -1128,7 +1130,7 @@ The hand-off lists the spare cells of each level
 instance, kind, location and supply), written from the final layouts. A
 later metal-only change must take its cells from that list. The partition
 has 64 clusters on ``VDD_SRAD``, and the top 58 on ``VDD_AO``, all of them
-free in release 1.5, whose top holds ``CAPS`` revision 2 in its synthesised
+free since release 1.5, whose top holds ``CAPS`` revision 2 in its synthesised
 logic.
 
 Known limits

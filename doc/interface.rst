@@ -554,6 +554,15 @@ to 3.3 ``ring_clk`` cycles after the data word (3.18 to 3.27 with ``clk`` at
 until the commit has completed, nine ``ring_clk`` cycles after the data word,
 so a read whose data word comes ten or more cycles after it sees 0.
 
+After ``rst_n`` the clear handshake holds a commit back until it is over.
+A commit that is busy when ``rst_n`` ends, or whose data word comes in the
+next few ``ring_clk`` cycles, then runs from the start, and ``COMMIT_BUSY``
+reads 1 meanwhile. At the rated clocks the reset-crossing check measured
+the first read of 0 at most 18 ``ring_clk`` cycles after the data word,
+against ten without a reset (data word from 2 cycles before to 8 after the
+end of ``rst_n``, at ten phases of the two clocks). After ``ring_rst_n`` a
+commit written before the clear has ended waits for it in the same way.
+
 A ``COMMIT`` written while one is in flight is kept and starts when that one
 completes, with the shadow set as it is then. Any number of ``COMMIT`` writes
 during one commit give one further commit.

@@ -912,7 +912,9 @@ handshake that carries it.
        cannot change between an acknowledge and the ring side's copy, and
        never while a clear is under way. Events are kept as pending bits
        until a transfer takes them, and the ring side sets the sticky bits
-       from them.
+       from them. A clear after ``ring_rst_n`` keeps them and takes back
+       those of the last word loaded, so the crossing loses no event that
+       the ``clk`` domain raises after its own reset.
    * - clear, each way (after ``rst_n`` and after ``ring_rst_n``)
      - Four-phase request and acknowledge through ``srad_sync``. The side
        that was reset raises the request, and the other side clears and
@@ -1123,15 +1125,17 @@ alone.
        stopped), staging emptied, framing closed, committed configuration to
        its reset values, measured scale and ``VOLUMES`` cleared, pending
        status events dropped. The ring side of the crossings is then
-       cleared. The ring node keeps running.
+       cleared. The ring node keeps running, and a commit that it holds
+       lands after the clear.
    * - ``ring_rst_n``
      - the ring node and the ``ring_clk`` side of the crossings
      - 4 ``ring_clk`` cycles
      - Shadow registers and sticky status bits to their reset values, ring
        output idle, the ring side of a commit in flight abandoned. The
-       ``clk`` side of the crossings is then cleared, which drops its
-       pending status events. The ``clk`` domain keeps processing volumes
-       with its committed set.
+       ``clk`` side of the crossings is then cleared. The ``clk`` domain
+       keeps processing volumes with its committed set, and the status
+       events that it raises meanwhile reach the sticky bits after the
+       clear.
    * - partition reset
      - every flip-flop of the four partitions that has a reset
      - 16 ``clk`` cycles, by the sequencer
@@ -1148,14 +1152,13 @@ leave a wide margin.
 
 Each reset ends with a clear handshake across the crossings, so that
 neither domain takes a transfer from the other while that one still holds
-a state from before the reset or from power-on. Out of its reset, a side
-raises a clear request once it has seen the other side's clear acknowledge
-low. At the first edge that shows the request, the other side clears its
-halves of the commit and status handshakes and raises the acknowledge.
-The side that was reset takes part in no transfer until the acknowledge
-has come back, and the other side starts none while the request is up.
-The handshake runs after the reset, so it sets no reset length. At the
-rated clocks it takes these times:
+a state from power-on or a handshake from before the reset. Out of its
+reset, a side raises a clear request once it has seen the other side's
+clear acknowledge low. At the first edge that shows the request, the other
+side ends its halves of the commit and status handshakes and raises the
+acknowledge. The side that was reset takes part in no transfer until the
+acknowledge has come back, and the other side starts none while the
+request is up. At the rated clocks the handshake takes these times:
 
 .. list-table::
    :header-rows: 1
@@ -1165,26 +1168,37 @@ rated clocks it takes these times:
      - transfers start again
    * - ``rst_n`` ends
      - ring side within 3 ``ring_clk`` cycles: a pending or running commit
-       and the status request are dropped
+       returns to pending, and the status request is withdrawn
      - within 6 ``ring_clk`` cycles
    * - ``ring_rst_n`` ends
-     - ``clk`` side 2 to 3 ``ring_clk`` cycles later: acknowledges and
-       pending status events are dropped
+     - ``clk`` side 2 to 3 ``ring_clk`` cycles later: acknowledges return
+       low, pending status events are kept, and the events of the last
+       status word loaded are taken back into them
      - 6 ``ring_clk`` cycles later
 
-The events that reach the status bits are also gated by a 16-bit mark that
-``rst_n`` writes. A ``clk`` domain that has not been reset since power-on
-passes no event, even when the ring side has been reset and polls. A random
-mark matches once in 65,536 power-ups.
+The clear keeps only the live state of a side that has been reset. Each
+side holds a 16-bit mark that its own reset writes (``rst_n`` on the ``clk``
+side, ``ring_rst_n`` on the ring side). A side whose mark does not match
+has not been reset since power-on, so at the clear it drops its commit or
+its events instead, and a ``clk`` domain in that state passes no event at
+all. A random mark matches once in 65,536 power-ups.
+
+A status event takes its way to the sticky bits as follows. An event that
+the ``clk`` domain raises after ``rst_n`` stays pending until a status
+transfer takes it, whatever ``ring_rst_n`` does meanwhile, and sets its bit
+one or two refreshes after ``ring_rst_n`` has ended. The ring side may lose
+the last word loaded before the clear in its reset, so its events are taken
+again. An event raised up to one status transfer (six ``ring_clk`` cycles)
+before ``ring_rst_n`` falls can therefore still show after it.
 
 A commit meets the resets as follows:
 
-- ``rst_n`` returns the committed set to its reset values. A commit that
-  was pending or in flight when the ring side cleared is dropped, as is one
-  whose data word reaches the ring node within 3 ``ring_clk`` cycles after
-  ``rst_n`` ends, and ``COMMIT_BUSY`` clears. A commit written later lands.
-  A state that the ring side held at power-on is never taken, so you must
-  commit again after ``rst_n``.
+- ``rst_n`` returns the committed set to its reset values. A commit that is
+  pending or in flight when the ring side clears, or whose data word comes
+  at any time after ``rst_n`` has ended, lands once the clear is over, and
+  ``COMMIT_BUSY`` reads 1 until it has. A commit that landed before
+  ``rst_n`` is undone by it, so you must commit again after ``rst_n``
+  unless one was still busy.
 - After the clear, the ``clk`` side takes a commit only once it has sampled
   the synchronised request low. A request that is high before that is
   acknowledged without the copy, so the ring side's handshake completes.
@@ -1195,6 +1209,10 @@ A commit meets the resets as follows:
   ``SCALE_MEAS`` and ``VOLUMES`` read 0 until the next status transfer, and a
   ring request presented in the first ``ring_clk`` cycle after the reset is
   served.
+
+The handshake runs after the reset and only delays a transfer, so it sets no
+reset length. The interface description (section "Commit") gives how long
+``COMMIT_BUSY`` stays 1 after ``rst_n``.
 
 ``rst_n`` puts the sequencer in OFF, so the partitions are powered again
 through the whole sequence. No port accepts a transfer while the logic behind
@@ -2640,7 +2658,7 @@ interface description gives the register and what a part without it reads
 (section "Registers").
 
 Release 1.2 is both products with ECO 1, made on their signed-off routed
-tops. In release 1.5 the patches of ECO 1 are the register-map revision from
+tops. Since release 1.5 the patches of ECO 1 are the register-map revision from
 which each top is synthesised whole and laid out again, and the ECO's own
 stages run only at commit 5a8720f.
 
@@ -3198,7 +3216,7 @@ ECO'd fast top reads exactly 0x0122. Revision 1 (releases 1.2 and 1.3)
 means that the grade is unknown, because release 1.3 parts run at 1.1 GHz
 and read 0 there. The one-lane product and the derivative do not change.
 Release 1.4 made the change by metal alone on the base revision's routed
-top, under the same rules as ECO 1. In release 1.5 the fast grade's top is
+top, under the same rules as ECO 1. Since release 1.5 the fast grade's top is
 synthesised whole from ECO 2's patches and laid out again, with its spare
 cells left free, and the sections below describe release 1.4's ECO.
 
