@@ -63,6 +63,10 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin -skip_vt_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+if {$eco_slew_margin > 0} {
+  repair_design -slew_margin $eco_slew_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+}
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental

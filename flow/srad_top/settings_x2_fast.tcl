@@ -42,3 +42,10 @@ set spare_row_widths {4.3 2.4 1.5}
 set bump_phase_by_reach 1
 set bump_phase_step 0.5
 set bump_band_margin 1.0
+
+# Timing repair
+# Sign-off's extraction read the output of a hold buffer that the ECO stage
+# added (HB1xp67 to two staging SRAM inputs 43 um apart) at 320.2 ps against
+# the 320 ps limit, where the flow's own read 317.0 ps (run R-S04). The ECO
+# stage repairs slew within 5% of the limit after its hold repair.
+set eco_slew_margin 5
