@@ -1589,6 +1589,10 @@ ports included. Hold repair at the top may therefore use the LVT delay cells
 (``HB1xp67`` to ``HB4xp67``) and add buffers up to 60% of its default share,
 with a margin of 15 ps. About 3,770 hold cells serve ``ring_clk`` in the final
 layout (run T-H9).
+The fast grade's ECO stage then repairs slew with 5% of the limit in hand
+over the whole top, and hold once more for what that took, because
+sign-off's extraction read one hold buffer's output 1% slower than the
+flow's and over the limit (run R-S04).
 
 Partition views and boundary budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
