@@ -116,8 +116,8 @@ set hold_buffer_percent 60
 # flow's hold repair sees only the partition's own view and met it.
 set boundary_delay_pins {u_iter2/rst_n}
 set boundary_delay_cell HB2xp67_ASAP7_75t_L
-# Slew kept in hand, in percent, where the ECO stage's hold repair has
-# loaded a net, or 0 for none
+# Slew kept in hand, in percent, by a repair after the ECO stage's hold
+# repair, or 0 for none
 set eco_slew_margin 0
 
 # Routing
