@@ -55,20 +55,20 @@ srad_top,bench_plane_stall_cycles,38
 srad_top,bench_voxels_per_cycle,0.996
 srad_top,bench_window_end_ns,46502
 srad_top,bench_window_start_ns,21821
-srad_top,cell_area_um2,2553.29
+srad_top,cell_area_um2,2586.62
 srad_top,core_area_um2,107086
 srad_top,die_area_um2,108504
 srad_top,excepted_endpoints,598
 srad_top,exceptions,18
-srad_top,hold_slack_ns,0.015215
+srad_top,hold_slack_ns,0.015168
 srad_top,max_delays_ns,1
 srad_top,period_ns,1
-srad_top,power_mw,121.56
-srad_top,setup_slack_ns,0.079013
+srad_top,power_mw,121.666
+srad_top,setup_slack_ns,0.085447
 srad_top,sustained_rate_ratio,1.05825
-srad_top,synth_cells,9990
-srad_top,timed_endpoints,13763
-srad_top,wire_length_um,125812
+srad_top,synth_cells,10039
+srad_top,timed_endpoints,13831
+srad_top,wire_length_um,126495
 srad_top_eco1,bench_lanes,1
 srad_top_eco1,bench_plane_stall_cycles,38
 srad_top_eco1,bench_voxels_per_cycle,0.996
@@ -93,20 +93,20 @@ srad_top_x2,bench_plane_stall_cycles,22
 srad_top_x2,bench_voxels_per_cycle,1.96
 srad_top_x2,bench_window_end_ns,24310
 srad_top_x2,bench_window_start_ns,11773
-srad_top_x2,cell_area_um2,2570.12
+srad_top_x2,cell_area_um2,2606.16
 srad_top_x2,core_area_um2,122444
 srad_top_x2,die_area_um2,123960
 srad_top_x2,excepted_endpoints,598
 srad_top_x2,exceptions,18
-srad_top_x2,hold_slack_ns,0.014992
+srad_top_x2,hold_slack_ns,0.014812
 srad_top_x2,max_delays_ns,1
 srad_top_x2,period_ns,1
-srad_top_x2,power_mw,157.62
-srad_top_x2,setup_slack_ns,0.092761
+srad_top_x2,power_mw,157.679
+srad_top_x2,setup_slack_ns,0.07483
 srad_top_x2,sustained_rate_ratio,1.1025
-srad_top_x2,synth_cells,10279
-srad_top_x2,timed_endpoints,14051
-srad_top_x2,wire_length_um,135998
+srad_top_x2,synth_cells,10323
+srad_top_x2,timed_endpoints,14119
+srad_top_x2,wire_length_um,135800
 srad_top_x2_eco1,bench_lanes,2
 srad_top_x2_eco1,bench_plane_stall_cycles,22
 srad_top_x2_eco1,bench_voxels_per_cycle,1.96
@@ -131,20 +131,20 @@ srad_top_x2_fast,bench_plane_stall_cycles,22
 srad_top_x2_fast,bench_voxels_per_cycle,1.96
 srad_top_x2_fast,bench_window_end_ns,22183.2
 srad_top_x2_fast,bench_window_start_ns,10787.1
-srad_top_x2_fast,cell_area_um2,2768.87
+srad_top_x2_fast,cell_area_um2,2766.37
 srad_top_x2_fast,core_area_um2,123960
 srad_top_x2_fast,die_area_um2,125486
 srad_top_x2_fast,excepted_endpoints,598
 srad_top_x2_fast,exceptions,18
-srad_top_x2_fast,hold_slack_ns,0.0147
+srad_top_x2_fast,hold_slack_ns,0.014983
 srad_top_x2_fast,max_delays_ns,0.909
 srad_top_x2_fast,period_ns,0.909
-srad_top_x2_fast,power_mw,170.593
-srad_top_x2_fast,setup_slack_ns,0.048201
+srad_top_x2_fast,power_mw,170.376
+srad_top_x2_fast,setup_slack_ns,0.072976
 srad_top_x2_fast,sustained_rate_ratio,1.1025
-srad_top_x2_fast,synth_cells,10461
-srad_top_x2_fast,timed_endpoints,14167
-srad_top_x2_fast,wire_length_um,143181
+srad_top_x2_fast,synth_cells,10619
+srad_top_x2_fast,timed_endpoints,14235
+srad_top_x2_fast,wire_length_um,143062
 srad_top_x2_fast_eco2,bench_lanes,2
 srad_top_x2_fast_eco2,bench_plane_stall_cycles,22
 srad_top_x2_fast_eco2,bench_voxels_per_cycle,1.96
