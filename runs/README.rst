@@ -16,7 +16,7 @@ The pictures in ``img/`` are those of the flow's picture stages
 (``build/srad_iter/routed.png`` and the like), reduced to 8-bit colour and
 at most 1,000 pixels a side (400 for ``*_small.png``). The partitions' are
 from runs I19, D-I02 (``*_x2_*``) and S-I01 (``*_x2_fast_*``), the tops'
-from release 1.5's runs C-T01, C-T02 and C-T03. ECO 1's and ECO 2's area
+from release 1.6's runs R-T01, R-T02 and R-T04. ECO 1's and ECO 2's area
 pictures (``srad_top_x2_eco1_area.png``, ``srad_top_x2_fast_eco2_area.png``)
 are of the ECO'd tops of releases 1.2 and 1.4.
 Release 1.3's pictures are those of commit 61582dc, and release 1.4's those
@@ -29,7 +29,7 @@ Partition runs are I01 to I19 and top runs carry a ``T-`` prefix. The
 two-lane derivative's runs carry a ``D-`` prefix, the runs of ECO 1 an
 ``E`` and those of the fast grade an ``F-``, the fast grade's revision with spare
 cells an ``S-``, ECO 2 an ``M-``, release 1.5's runs a ``C-`` and its bump
-trials a ``B-``. The source
+trials a ``B-``, and release 1.6's runs an ``R-``. The source
 column tells where the slack comes from: ``place`` is the flow's own timing
 after placement with an ideal clock, ``tree`` the flow's own after the clock
 tree, ``route`` the flow's own on its extraction of the routed layout,
@@ -1166,6 +1166,138 @@ views, so its figures are estimates too.
      - 0
      - S 329.40
      - 19,516 placed
+   * - R-T01
+     - top
+     - release 1.6: the reset clear keeps a busy commit and pending events
+     - GDS
+     - flat
+     - +74.5
+     - 0
+     - +10.3 FF
+     - \-
+     - 0
+     - S 329.40
+     - 19,792 placed
+   * - R-T02
+     - top x2
+     - the same at two lanes
+     - GDS
+     - flat
+     - +65.4
+     - 0
+     - +10.0 FF
+     - \-
+     - 0
+     - S 352.08
+     - 19,750 placed
+   * - R-T03
+     - top fast
+     - the same on the fast grade
+     - GDS
+     - flat
+     - +39.1
+     - 0
+     - +10.2 FF
+     - \-
+     - 0
+     - S 354.24
+     - n/r
+   * - R-S01
+     - iter x2
+     - sign-off of release 1.1's partition again with ``--record``: ``SIGNOFF PASS``
+     - GDS
+     - sign-off
+     - +100.5
+     - 0
+     - +9.4 FF
+     - \-
+     - 0
+     - \-
+     - 34,456 placed
+   * - R-S02
+     - top x2
+     - sign-off of R-T02 with ``--record``: ``SIGNOFF PASS``, own checks, level check and hand-off pass
+     - GDS
+     - sign-off
+     - +74.8
+     - 0
+     - +14.8 FF
+     - \-
+     - 0
+     - S 352.08
+     - 19,750 placed
+   * - R-S03
+     - iter fast
+     - sign-off of release 1.4's partition again with ``--record``: ``SIGNOFF PASS``
+     - GDS
+     - sign-off
+     - +46.5
+     - 0
+     - +10.1 FF
+     - \-
+     - 0
+     - \-
+     - 34,781 placed
+   * - R-S04
+     - top fast
+     - sign-off of R-T03 with ``--record``: ``electrical`` fails one pin's slew (320.2 ps of 320 at SS); stopped after ``mutants``
+     - GDS
+     - sign-off
+     - n/r
+     - 0
+     - n/r
+     - \-
+     - 0
+     - S 354.24
+     - n/r
+   * - R-T04
+     - top fast
+     - slew repaired with 5% in hand after the ECO stage's hold repair
+     - GDS
+     - flat
+     - +39.1
+     - 0
+     - +10.2 FF
+     - \-
+     - 0
+     - S 354.24
+     - 21,545 placed
+   * - R-S05
+     - top fast
+     - sign-off of R-T04 with ``--record``: ``SIGNOFF PASS``, own checks, level check and hand-off pass
+     - GDS
+     - sign-off
+     - +73.0
+     - 0
+     - +15.0 FF
+     - \-
+     - 0
+     - S 354.24
+     - 21,545 placed
+   * - R-S06
+     - iter
+     - sign-off of release 1.0's partition again with ``--record``: ``SIGNOFF PASS``
+     - GDS
+     - sign-off
+     - +93.2
+     - 0
+     - +7.9 TT
+     - \-
+     - 0
+     - \-
+     - 23,577 placed
+   * - R-S07
+     - top
+     - sign-off of R-T01 with ``--record``: ``SIGNOFF PASS``, own checks, level check and hand-off pass
+     - GDS
+     - sign-off
+     - +85.4
+     - 0
+     - +15.2 FF
+     - \-
+     - 0
+     - S 329.40
+     - 19,792 placed
 
 Notes on the columns:
 
@@ -1217,6 +1349,8 @@ Records
 - `Release 1.5, reset crossings and the fast grade's bump array
   <release_1_5.rst>`_ (C-I01, C-I02, B-T01 to B-T03, C-T01 to C-T04, C-S01
   to C-S08)
+- `Release 1.6, live state through the reset clear <release_1_6.rst>`_
+  (R-I01, R-I02, R-T01 to R-T04, R-S01 to R-S07)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)
