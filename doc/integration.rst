@@ -39,7 +39,8 @@ the partitions isolated. You bring the block up and run it as follows.
        ``CTRL.FIXED_SCALE``), then write 1 to ``CTRL.COMMIT``.
      - ``STATUS.COMMIT_BUSY`` clears nine ``ring_clk`` cycles after the
        data word of the commit, so a read whose data word comes ten or more
-       cycles later sees 0.
+       cycles later sees 0. Within a few cycles of the end of ``rst_n`` it
+       can take up to 18 (interface description, section "Commit").
    * - 3
      - Raise ``pm_pwr_req`` while ``pm_rail_good`` is low.
      - ``pm_rail_en`` rises.

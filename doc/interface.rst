@@ -505,7 +505,8 @@ An event that arrives in the same ``ring_clk`` cycle as the write of 1 that
 clears its ``STATUS`` bit leaves the bit set. ``SCALE_MEAS``, ``VOLUMES``,
 ``FRAME_ERR`` and ``ABANDONED`` are refreshed from the ``clk`` domain every six
 ``ring_clk`` cycles, so they show an event one or two refreshes after it
-happens.
+happens. An event raised while ``ring_rst_n`` is low, or during the clear
+that follows it, shows one or two refreshes after the clear.
 
 ``CAPS`` is a constant of the build, so no reset, power-down or mode changes
 it. A write to it changes nothing and still sets ``DONE``, as for the other
