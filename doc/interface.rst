@@ -506,7 +506,9 @@ clears its ``STATUS`` bit leaves the bit set. ``SCALE_MEAS``, ``VOLUMES``,
 ``FRAME_ERR`` and ``ABANDONED`` are refreshed from the ``clk`` domain every six
 ``ring_clk`` cycles, so they show an event one or two refreshes after it
 happens. An event raised while ``ring_rst_n`` is low, or during the clear
-that follows it, shows one or two refreshes after the clear.
+that follows it, is kept and shows once the clear is over. The
+reset-crossing check read such events set at most 159 ns after
+``ring_rst_n`` rose, with reads every 4 ``ring_clk`` cycles.
 
 ``CAPS`` is a constant of the build, so no reset, power-down or mode changes
 it. A write to it changes nothing and still sets ``DONE``, as for the other
