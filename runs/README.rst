@@ -1298,6 +1298,42 @@ views, so its figures are estimates too.
      - 0
      - S 329.40
      - 19,792 placed
+   * - R-R01
+     - both fast
+     - release run from a clean clone with ``--release``: ``SIGNOFF PASS`` at both levels, own checks, level check and hand-off pass, bit-identical to R-S03 and R-T04
+     - GDS
+     - sign-off
+     - +73.0
+     - 0
+     - +15.0 FF
+     - \-
+     - 0
+     - S 354.24
+     - 21,545 placed
+   * - R-R02
+     - both x2
+     - the same for the derivative, bit-identical to R-S01 and R-T02
+     - GDS
+     - sign-off
+     - +74.8
+     - 0
+     - +14.8 FF
+     - \-
+     - 0
+     - S 352.08
+     - 19,750 placed
+   * - R-R03
+     - both
+     - the same for release 1.0's product, bit-identical to R-S06 and R-T01
+     - GDS
+     - sign-off
+     - +85.4
+     - 0
+     - +15.2 FF
+     - \-
+     - 0
+     - S 329.40
+     - 19,792 placed
 
 Notes on the columns:
 
@@ -1350,7 +1386,7 @@ Records
   <release_1_5.rst>`_ (C-I01, C-I02, B-T01 to B-T03, C-T01 to C-T04, C-S01
   to C-S08)
 - `Release 1.6, live state through the reset clear <release_1_6.rst>`_
-  (R-I01, R-I02, R-T01 to R-T04, R-S01 to R-S07)
+  (R-I01, R-I02, R-T01 to R-T04, R-S01 to R-S07, R-R01 to R-R03)
 - `Top floorplan <srad_top_floorplan.rst>`_ (T-A to T-G)
 - `Top clock trees, hold and scan <srad_top_clock_tree.rst>`_ (T-H1, T-H2,
   T-H7, T-H9)

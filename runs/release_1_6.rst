@@ -1,4 +1,4 @@
-Release 1.6, live state through the reset clear (R-I01 to R-S07)
+Release 1.6, live state through the reset clear (R-I01 to R-R03)
 ================================================================
 
 Release 1.5's clear handshake, which follows each reset, dropped live state
@@ -200,5 +200,37 @@ its ECO stage. The last lines of the runs:
    SIGNOFF PASS srad_top: 31 passed; not applicable: frozen, antenna, record
 
 CI (``.ci/run``) passed on a clean clone of commit 8150da0 with an empty
-``HOME`` in 1,297 s, beside R-S06 and R-S07. Not run: release 1.6 from a
-clean clone with ``--release``.
+``HOME`` in 1,297 s, beside R-S06 and R-S07.
+
+Release runs (R-R01 to R-R03)
+-----------------------------
+
+Each product was then built and signed off from a clean clone of commit
+fb33661 with an empty ``HOME`` and the release bars (``make
+signoff-PRODUCT SIGNOFF_ARGS=--release``), one after the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - product
+     - result
+   * - R-R01
+     - fast grade
+     - both levels ``SIGNOFF PASS`` with ``record`` 19 of 19 and 21 of 21,
+       own checks, ``CAPS`` at both grades, level check and hand-off pass,
+       2,347 s; final DEF, netlist and GDS of both levels bit-identical to
+       R-S03 and R-T04
+   * - R-R02
+     - derivative
+     - both levels ``SIGNOFF PASS`` with ``record`` 19 of 19 and 21 of 21,
+       own checks, level check and hand-off pass, 2,688 s; final DEF,
+       netlist and GDS of both levels bit-identical to R-S01 and R-T02
+   * - R-R03
+     - one lane
+     - both levels ``SIGNOFF PASS`` with ``record`` 19 of 19 and 21 of 21,
+       own checks, level check and hand-off pass, 1,904 s; final DEF,
+       netlist and GDS of both levels bit-identical to R-S06 and R-T01
+
+The ``lock`` check was not applicable in the clone, which has no copy of
+the lock beside it; it ran and passed in R-S01 to R-S07.
