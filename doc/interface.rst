@@ -508,7 +508,9 @@ clears its ``STATUS`` bit leaves the bit set. ``SCALE_MEAS``, ``VOLUMES``,
 happens. An event raised while ``ring_rst_n`` is low, or during the clear
 that follows it, is kept and shows once the clear is over. The
 reset-crossing check read such events set at most 159 ns after
-``ring_rst_n`` rose, with reads every 4 ``ring_clk`` cycles.
+``ring_rst_n`` rose, with reads every 4 ``ring_clk`` cycles. An event raised
+up to twelve ``ring_clk`` cycles before ``ring_rst_n`` falls may also show
+after it.
 
 ``CAPS`` is a constant of the build, so no reset, power-down or mode changes
 it. A write to it changes nothing and still sets ``DONE``, as for the other

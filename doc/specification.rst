@@ -1188,8 +1188,10 @@ the ``clk`` domain raises after ``rst_n`` stays pending until a status
 transfer takes it, whatever ``ring_rst_n`` does meanwhile, and sets its bit
 one or two refreshes after ``ring_rst_n`` has ended. The ring side may lose
 the last word loaded before the clear in its reset, so its events are taken
-again. An event raised up to one status transfer (six ``ring_clk`` cycles)
-before ``ring_rst_n`` falls can therefore still show after it.
+again. That word can have been loaded up to one transfer before the fall and
+holds the events raised since the transfer before it. An event raised up to
+two status transfers (twelve ``ring_clk`` cycles) before ``ring_rst_n``
+falls can therefore still show after it.
 
 A commit meets the resets as follows:
 
